@@ -1,0 +1,35 @@
+# ============================================================================
+# Makefile
+# Guthrie-PDU build, test and sign-off targets
+# ============================================================================
+
+SHELL    := /bin/bash
+SIGNOFF  ?= signoff
+LEVELS   := pdu_lane guthrie_pdu
+
+.PHONY: all ci bench mutants signoff clean
+
+all: bench
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+bench:
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/bench_$$level || exit 1; \
+	done
+
+mutants:
+	for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/mutants_$$level || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: bench
+
+clean:
+	rm -rf build/*
