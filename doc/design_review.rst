@@ -1,0 +1,309 @@
+==============================
+Guthrie-PDU Design Review
+==============================
+
+1 Readings
+==========
+
+The architecture plan of Guthrie-PDU was read against the customer's
+requirements before any design work, by readers who had no part in the plan.
+They worked concrete cases through it step by step, recomputed its budgets
+and reported only faults that they could show with a failing case. Revision 1
+had three readings, for ordinary operation, for limits, errors and mode
+changes, and for the budgets. A fourth, general reading found no new serious
+fault. Their findings, DR-1 to DR-17, were fixed in revision 2. A second
+reading of revision 2 found DR-18 to DR-23, and the fixes decided for them
+are part of Guthrie-PDU Specification. No requirement was eased.
+
+Each finding names the test or run that covers it. The testbench runs are
+``guthrie_pdu_tb`` with ``+test=`` followed by the run's name (Guthrie-PDU
+Specification, section 13). ``sequencer_messages`` and
+``sequencer_pipeline`` are the Murphi models. ``check_floorplan`` and
+``utilization`` are the project's floorplan scripts, and ``placement``,
+``macros``, ``grid``, ``ir``, ``lvs`` and ``timing`` are checks of
+``signoff``. The status says whether the covering test has run. Until it has,
+the status is planned.
+
+2 Findings on revision 1
+========================
+
+The findings on revision 1 and their fixes are listed below.
+
+.. list-table:: Findings DR-1 to DR-17
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - The command output FIFO is about 1.6 mm from the arbiter, and each
+       entry stayed busy 5 to 7 cycles, so 4 entries gave 0.57 to 0.80
+       commands per cycle. The stop rule also let a fifth command into 4
+       entries.
+     - Serious
+     - 8 entries, and a credit count at the arbiter (free entries less slots
+       in flight) that must be above zero for a command or drain slot. The
+       loop is 7 cycles (Guthrie-PDU Specification, section 5.3).
+     - ``workload`` (``FIGURE commands_per_cycle``, goal 1.0),
+       ``backpressure`` (no overflow while ``dma_command_ready`` toggles at
+       random)
+     - planned
+   * - DR-2
+     - With 512 write tasks open, the next write waited for a task in the
+       output stage. The commands behind it filled every lane, and the
+       Data-Out PDUs that would close tasks were stuck behind them.
+     - Serious
+     - The task index is taken at D. A write with no free index is sent at
+       once with the mark (DR-23), and the host answers TASK SET FULL.
+       Firmware frees aborted tasks with a task close.
+     - ``taskfull`` (512 tasks open, a 513th write amid Data-Out traffic,
+       the mark and continued placement)
+     - planned
+   * - DR-3
+     - Four Data-Out PDUs of one task issued back to back after a
+       ``dma_place_ready`` stall. The second read the progress word before
+       the first's write landed and failed its offset check, so the R2T never
+       completed. Reads and writes also shared port A.
+     - Serious
+     - Port A only reads and port B takes every write. The locator forwards
+       its pending progress writes by task index over ages 1 to 3, and a
+       port B write to the address read on the same edge is forwarded.
+     - ``dataout`` (back-to-back Data-Out of one task after a placement
+       stall)
+     - planned
+   * - DR-4
+     - Index 5 closed at offset 8,192 and was reopened for a 4,096-byte write
+       with its old progress word, so the Data-Out at offset 0 and every
+       later one failed. After reset the words are random.
+     - Serious
+     - A task open writes all four words, with progress 0 and next R2TSN 0.
+     - ``dataout`` (one index closed and reopened), gate-level runs from
+       random SRAM contents
+     - planned
+   * - DR-5
+     - With ExpCmdSN 0xFFFFFFFF and MaxCmdSN 0xFFFFFFFE the window is closed
+       (w = 2^32 − 1), yet CmdSN 0xFFFFFFFF had d = 0 and was accepted, and
+       later commands parked.
+     - Serious
+     - Accept or park only while w < 2^31.
+     - ``sequencer_messages``, ``ordering`` (closed and full windows across
+       the 2^32 wrap)
+     - planned
+   * - DR-6
+     - A Text request with CmdSN 500 and 1 KB of data was accepted at its
+       header digest. Its data digest failed 257 beats later, the host ran it
+       on corrupt data, and the resend (d = 2^32 − 1) was dropped.
+     - Serious
+     - A command PDU with a data segment gives its descriptor after the data
+       digest, and a failed one is sent marked rejected with no window
+       decision. The ten-cycle bound applies from the header digest to
+       command PDUs without a data segment, every SCSI Command included.
+     - ``digest`` (Text and NOP-Out with data segments, failed and resent),
+       ``latency``
+     - planned
+   * - DR-7
+     - Session 7 had CmdSN 101 to 103 parked when lanes 2 and 3 were powered
+       off with 100 in lane 2's FIFO. After reinstatement at ExpCmdSN 2000,
+       the stale entries drained at 2005 to 2007 and the real commands were
+       dropped.
+     - Serious
+     - A control-word write clears the session's slot range. The parked
+       entry keeps the session and the CmdSN low bits, and a drain that
+       disagrees is dropped and counted.
+     - ``sequencer_messages``, ``power`` (one session over lanes 1 and 2,
+       lanes 2 and 3 powered off in mid-traffic, the session reinstated)
+     - planned
+   * - DR-8
+     - With indices 7 and 8 free, write W1 took 7 while the search one cycle
+       ahead still saw 7 free, so W2 took 7 as well.
+     - Serious
+     - The index taken in the current cycle is masked from the search.
+     - ``taskfull`` (back-to-back writes with two free indices, and an
+       assertion that no open index is given out again)
+     - planned
+   * - DR-9
+     - SNACK carries no CmdSN. At ExpCmdSN 0x100 every SNACK was dropped,
+       and at ExpCmdSN 0 one was accepted and advanced ExpCmdSN.
+     - Serious
+     - SNACK and Login pass outside the window check and leave ExpCmdSN
+       unchanged.
+     - ``ordering`` (SNACK at ExpCmdSN 0 and 0x100)
+     - planned
+   * - DR-10
+     - Lane 2 had no path to the ``VDD_SW`` taps under lane 3, because the
+       lane owned TopMetal1 and TopMetal2 runs east-west. Abutting the lanes'
+       TopMetal1 would also have shorted lane 1's ``VDD`` to lane 2's
+       ``VDD_SW``.
+     - Serious
+     - The lane grid ends on Metal5 with its pins there, and the top's
+       ``VDD_SW`` TopMetal1 straps run north from the taps over lanes 3 and
+       2 and stop at the domain boundary.
+     - ``grid``, ``ir`` and ``lvs`` on ``VDD_SW``
+     - planned
+   * - DR-11
+     - Two parked SRAMs are 1,568.96 um wide, 1,688.96 um with halos,
+       against 1,580 um between the arbiter and output columns.
+     - Serious
+     - A core of about 2,620 um with the output column at x 2,430, which
+       leaves 1,690 um.
+     - ``check_floorplan``, ``placement``, ``macros``
+     - planned
+   * - DR-12
+     - The 12 SRAMs take 1,480,405 um², and scan, clock tree, repair and
+       about 1,000 hold buffers bring the cells to 0.99 to 1.04 mm². That is
+       59 to 63% of the 4,162,500 um² core sized from synthesis.
+     - Serious
+     - The outline is fixed at RTL freeze from the first full pass's cell
+       area after clock tree and repair, and a die-area goal joins the
+       limits then.
+     - ``utilization`` on the first full pass
+     - planned
+   * - DR-13
+     - The ready outputs of lanes 2 and 3 had no route from their clamps,
+       east of the lanes, to their pins on the west edge.
+     - Minor
+     - A 20 um always-on strip west of lanes 2 and 3 holds those clamps and
+       the valid gates of DR-19.
+     - ``check_floorplan`` (pin sides), domain-off simulation (no unknown on
+       ``tcp_rx2_ready`` or ``tcp_rx3_ready``)
+     - planned
+   * - DR-14
+     - Command descriptors of up to 144 bits could not be parked whole in
+       128 bits.
+     - Minor
+     - The parked word is a 128-bit selection of the descriptor's fields,
+       listed in DR-18.
+     - ``ordering`` (each drained command equals the one parked)
+     - planned
+   * - DR-15
+     - With 11 parked and ExpCmdSN advancing to 11, a retried 11 had d = 0
+       and was accepted, and the parked copy went out as well.
+     - Minor
+     - A command at d = 0 whose slot is valid is dropped.
+     - ``sequencer_messages``, ``ordering`` (the retry)
+     - planned
+   * - DR-16
+     - Parked commands drained at one per three cycles, and a late drain
+       could meet a park on the single-port store.
+     - Minor
+     - Drains look one slot ahead and run at one per cycle. The edges of
+       parks and drains are settled under DR-22.
+     - ``sequencer_pipeline``, ``ordering`` (a chain of 16 parked commands)
+     - planned
+   * - DR-17
+     - The path from lane 3 through the clamp and the arbiter to the address
+       pins of session SRAM 1 was about 2.6 mm in one cycle.
+     - Minor
+     - The arbiter registers its choice, and the SRAMs sample the address
+       from that register one edge later. The decision latency becomes 8 of
+       10 edges.
+     - ``latency`` (``FIGURE decision_cycles``, at most 10), ``timing``
+     - planned
+
+3 Findings on revision 2
+========================
+
+The findings of the second reading and the fixes decided for them are listed
+below.
+
+.. list-table:: Findings DR-18 to DR-23
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-18
+     - The 9-bit sequence number wraps after 512 PDUs of a lane. A command
+       that stays parked longer, for instance while its predecessor is resent
+       among Data-Out traffic on the same lane, drains with a number that now
+       names a later PDU, and the host builds the command from the wrong
+       header.
+     - Serious
+     - The sequence number is 32 bits. The parked word is {SEQUENCE[31:0],
+       ITT[31:0], EDTL[31:0], CmdSN[8:0], session[7:0], lane[1:0],
+       opcode[5:0], flags[6:0]}, 128 bits. The upper bits of CmdSN come
+       from ExpCmdSN at drain, and an entry whose session or CmdSN low bits
+       differ is dropped and counted. The command word drops EDTL, which the
+       host reads from the header, and carries the task index.
+     - ``ordering`` (a command parked across more than 512 PDUs of its
+       lane), ``sequencer_messages``
+     - planned
+   * - DR-19
+     - The power-up order released the lanes' reset before the clamp. In
+       between, lane 2 saw ``tcp_rx2_valid`` while the clamp held
+       ``tcp_rx2_ready`` low at the port. It took beats that the TCP engine
+       had not seen transferred and would offer again, and the framing
+       broke.
+     - Serious
+     - The clamp also gates ``tcp_rx2_valid`` and ``tcp_rx3_valid`` into the
+       lanes, so a lane takes a beat only when the port shows the transfer,
+       and a lane in reset holds ``rx_ready`` low. Power-up is supply on,
+       reset held at least 16 cycles with the clock running, clamp released,
+       then reset released. Either release order is harmless.
+     - ``power`` (both release orders with traffic offered throughout),
+       domain-off simulation
+     - planned
+   * - DR-20
+     - A task whose burst completed while the R2T generator was busy, with
+       ``tcp_r2t_ready`` low or a second burst completing in the next cycle,
+       had nowhere to wait, because the locator handed its words straight to
+       the generator. That task never got its next R2T and the initiator
+       stalled. Newly opened write tasks had the same problem.
+     - Serious
+     - A 512-bit R2T-pending map in flops, set at task open and at burst
+       completion and cleared when the R2T is sent or the task closes. The
+       generator reads a pending task's words through task-table port A in
+       cycles that the locator leaves free.
+     - ``dataout`` (``tcp_r2t_ready`` held low while several tasks open and
+       complete bursts), ``taskfull`` (512 tasks waiting)
+     - planned
+   * - DR-21
+     - The task entry held ITT, EDTL, a progress word with offset and
+       DataSN, and an R2T word with end, R2TSN and state, besides the
+       session, generation and lane that the checks need. That is more than
+       the 128 bits of four 512x32 SRAMs.
+     - Serious
+     - DataSN is not tracked. The entry is ITT, EDTL, progress (the next
+       expected offset) and the R2T word {session[7:0], generation[3:0],
+       lane[1:0], field[17:0]}. The field is the open R2T's end modulo 2^18
+       while an R2T is open and the next R2TSN while the task waits. The TTT
+       is {R2TSN[18:0], generation[3:0], index[8:0]}. MaxBurstLength between
+       16 KiB and 256 KiB bounds a task to 2^18 R2Ts, and the end is
+       recovered from the next expected offset. The generation is the low 4
+       bits of a count of task opens.
+     - ``dataout`` (multi-burst writes at MaxBurstLength 16 KiB and
+       256 KiB), ``config`` (MaxBurstLength at both ends)
+     - planned
+   * - DR-22
+     - Drains took an arbiter slot so that no drain read met a park write.
+       A drained command must reach D like any other slot, so its read falls
+       on the edge after A, and a park decided for the slot three ahead is
+       written on that same edge. The single-port store can take only one of
+       them.
+     - Serious
+     - The sequencer's pipeline guarantees that a park write and a drain read
+       never fall on one edge. The timing is settled with the cycle model and
+       given in Command Sequencer Ordering Rules.
+     - ``sequencer_pipeline``, ``ordering`` (parks and drains interleaved)
+     - planned
+   * - DR-23
+     - Rejected commands and writes without a task were to be sent marked,
+       but the 128-bit command word had no bit for either mark. The host
+       would have run a command whose data digest failed, or waited for data
+       on a task that was never opened.
+     - Serious
+     - Bit 5 of the opcode field, clear in every initiator opcode, is the
+       mark. On a SCSI write command it means that no task was free, and the
+       host answers TASK SET FULL. On any other opcode it means rejected
+       (failed data digest, CmdSN unconsumed).
+     - ``digest`` (rejected Text and NOP-Out), ``taskfull`` (the 513th
+       write)
+     - planned

@@ -1,0 +1,908 @@
+==============================
+Guthrie-PDU Specification
+==============================
+
+1 Overview
+==========
+
+Guthrie-PDU is the iSCSI target PDU engine of a quad-port Gigabit storage
+adapter, built in IHP SG13G2 for a 125 MHz core clock. It sits between the
+TCP offload engines and host DMA. Four port lanes, one per Ethernet port,
+take the receive byte streams, delineate PDUs, capture the basic header
+segment (BHS) and check the CRC32C header and data digests. An arbiter passes
+one descriptor per cycle to the command sequencer or to the data-PDU locator.
+The sequencer keeps the CmdSN window of every session, parks early commands
+until the gap fills and sends commands to host DMA in the order of its
+decisions. A write command opens a task, and the R2T generator asks for the
+task's data in bursts of the session's MaxBurstLength. The locator finds the
+task of each Data-Out PDU by its transfer tag, checks the buffer offset
+against the open R2T and sends a placement request to host DMA. Configuration
+is APB3.
+
+The main figures are listed below. Every figure in this specification is
+planned unless its table names the run that measured it.
+
+.. table:: Main figures
+
+   ===========================  ============================================================
+   Item                         Value
+   ===========================  ============================================================
+   Core clock                   125 MHz (8.0 ns), met at the slow corner (1.08 V, 125 C)
+   APB clock                    50 MHz, asynchronous to the core clock
+   Port lanes                   4, of which lanes 2 and 3 are on the switched supply
+   Sessions                     256
+   Parked commands              512
+   Tasks                        512
+   Command rate                 1 per cycle, back-to-back commands of one session included
+   Decision latency             8 edges, limit 10
+   SRAM macros                  12
+   Standard cells               about 32,000 after synthesis, about 20,000 of them in the lanes
+   Core outline                 about 2,620 x 1,750 um at 56% utilization
+   Static IR drop               24 mV (2%) per rail at 1.25 times the peak workload's power
+   ===========================  ============================================================
+
+The ports, word formats, registers and ordering rules seen at the boundary
+are specified in Guthrie-PDU Interface. Where this specification and that
+document differ, the interface document holds.
+
+2 Names
+=======
+
+The following names are fixed. The limits, RTL, constraints and flow scripts
+use them.
+
+.. table:: Fixed names
+
+   ===========================  ============================================================
+   Item                         Name
+   ===========================  ============================================================
+   Top level                    ``guthrie_pdu``
+   Lane partition               ``pdu_lane``, hardened once, instances ``u_lane0`` to ``u_lane3``
+   Core clock and reset         ``clk`` (8.0 ns), ``rst_n`` (active low, asserted asynchronously)
+   APB clock and reset          ``pclk`` (20.0 ns), ``presetn``
+   Modes                        ``func`` (all lanes up), ``sw_off`` (lanes 2 and 3 unpowered), ``shift`` (scan shift)
+   Supplies                     ``VDD``, ``VDD_SW``, ``VSS``, all at 1.2 V
+   Sizing parameter             ``DESC_FIFO_DEPTH`` of ``pdu_lane``
+   ===========================  ============================================================
+
+The ports are grouped by interface as shown below. Each group except test
+sits on one edge of the die. The budget is the external delay in ``func`` and
+``sw_off``, and in ``shift`` for the test group.
+
+.. table:: Port groups
+
+   ================================  ====  =======  ================================================
+   Group                             Pins  Budget   Edge
+   ================================  ====  =======  ================================================
+   ``tcp_rx0_`` to ``tcp_rx3_``      184   3.2 ns   West, lanes 2 and 3 on the southern half
+   ``tcp_r2t_``                      67    3.2 ns   West, northern half
+   ``dma_command_``, ``dma_place_``  260   4.0 ns   East
+   ``apb_``, ``pclk``, ``presetn``   83    8.0 ns   North, timed on ``pclk``
+   ``pm_``                           3     3.6 ns   South
+   Test, ``clk``, ``rst_n``          58    10.0 ns  South
+   ================================  ====  =======  ================================================
+
+3 Units and pipeline
+====================
+
+3.1 Port lane
+-------------
+
+``pdu_lane`` registers each input beat, packs the bytes whose ``keep`` bits
+are set into aligned 32-bit words and follows the framing: BHS, AHS, header
+digest, data segment with padding and data digest. CRC32C is computed over
+the aligned words. Digest use is set per lane. A change of session tag inside
+a PDU, a failed header digest or a DataSegmentLength of 2^20 or more puts the
+lane into resynchronisation, which only a lane reset or a lane restart ends,
+because the framing can no longer be trusted. A failed data digest only marks
+the descriptor, and delineation goes on.
+
+Each PDU gives one 160-bit descriptor (Guthrie-PDU Interface, section 6). A
+command PDU without a data segment, which includes every SCSI Command since
+ImmediateData=No, gives its descriptor as soon as its header digest has been
+checked. A command PDU with a data segment (Text, or NOP-Out with ping data)
+gives it after the data digest, because a command whose data digest fails
+must leave its CmdSN unconsumed. Such a PDU still gives a descriptor, marked
+rejected. Data-Out PDUs give theirs after the data digest. Every PDU carries
+a 32-bit sequence number, counted from 0 at each lane reset and restart, with
+which the host finds the full header in the receive ring.
+
+Descriptors wait in a FIFO of ``DESC_FIFO_DEPTH`` entries (2 to 8, planned
+4). The FIFO is a flop array with a clock gate per entry, and its head is
+registered at the partition's output. A full FIFO deasserts ``rx_ready``, and
+so does a lane in reset. A lane absorbs ``DESC_FIFO_DEPTH`` back-to-back
+minimum command PDUs (52 bytes, 13 beats) while the arbiter takes nothing
+from it. The depth sets how long a lane rides out a busy sequencer and does
+not change the throughput.
+
+3.2 Clamps and arbiter
+----------------------
+
+Every output of lanes 2 and 3 passes an AND clamp in the always-on domain,
+which holds valid, ready and every data bit at 0. The same clamp gates
+``tcp_rx2_valid`` and ``tcp_rx3_valid`` into the lanes, and a lane takes a
+beat only when the port shows the transfer. The clamp is driven from a
+register that samples ``pm_clamp_enable`` and is set by a core reset. It
+therefore acts one edge after the pin changes, and the switched lanes stay
+clamped until the power manager has been sampled once. The output clamps sit
+behind the lanes' output registers and add one gate to the arbiter's input
+path.
+
+The arbiter issues at most one slot per cycle, registered as stage A of the
+pipeline. Drains come first, then configuration operations, then the lanes in
+round robin. A lane is skipped while the unit that its head needs cannot
+accept it. A command needs a credit for the output FIFO (section 5.3), and a
+data descriptor needs ``data_ready`` from the task unit. The arbiter issues
+no slot until the reset sweep (section 3.3) has finished. The slot bus
+carries the fields below to the sequencer and the task unit.
+
+.. table:: Slot bus
+
+   =================  =====  ============================================================
+   Signal             Width  Meaning
+   =================  =====  ============================================================
+   ``slot_valid``     1      A slot is in stage A
+   ``slot_kind``      2      0 command descriptor, 1 data descriptor, 2 configuration, 3 drain
+   ``slot_lane``      2      Lane of the descriptor
+   ``slot_desc``      160    Lane descriptor (Guthrie-PDU Interface, section 6)
+   ``slot_table``     4      Table of a configuration operation
+   ``slot_write``     1      The configuration operation is a write
+   ``slot_index``     9      Table index, or parked slot of a drain
+   ``slot_wdata``     32     Write data of a configuration operation
+   =================  =====  ============================================================
+
+The other internal streams between the units are listed below.
+
+.. table:: Internal streams
+
+   ===============  ==========  ==========  ==========================================================
+   Stream           From        To          Signals
+   ===============  ==========  ==========  ==========================================================
+   Configuration    Registers   Arbiter     ``cfg_valid``, ``cfg_ready``, ``cfg_table``, ``cfg_write``,
+                                            ``cfg_index``, ``cfg_wdata``
+   Read results     Sequencer   Registers   ``seq_cfg_rvalid``, ``seq_cfg_rdata`` (tables 0 to 3)
+   Read results     Task unit   Registers   ``task_cfg_rvalid``, ``task_cfg_rdata`` (tables 4 to 11)
+   Data credit      Task unit   Arbiter     ``data_ready``, a data slot issued now can be taken
+   Task open        Sequencer   Task unit   ``task_open_valid``, ``task_open_index``, ``task_open_generation``,
+                                            ``task_open_itt``, ``task_open_edtl``, ``task_open_session``,
+                                            ``task_open_lane``
+   Task release     Task unit   Sequencer   ``task_release_valid``, ``task_release_index``
+   ===============  ==========  ==========  ==========================================================
+
+3.3 Command sequencer
+---------------------
+
+The sequencer keeps four 32-bit words per session, each in its own SRAM:
+ExpCmdSN, MaxCmdSN, a control word (enable, parked-slot base and size k) and a
+statistics word (section 4). With the distance d = CmdSN − ExpCmdSN and the
+width w = MaxCmdSN − ExpCmdSN, both modulo 2^32, the window is open while
+w < 2^31. Each command descriptor takes the first outcome below whose
+condition holds.
+
+.. table:: Command decisions
+
+   ==  ========================================================  ==================================================
+   No  Condition                                                 Outcome
+   ==  ========================================================  ==================================================
+   1   Descriptor marked rejected                                Sent with the mark, no window decision
+   2   I bit set, or opcode Login or SNACK                       Sent, ExpCmdSN unchanged
+   3   Session not enabled                                       Dropped and counted
+   4   Window open, d = 0, slot not valid                        Sent, ExpCmdSN advanced by 1
+   5   Window open, 0 < d ≤ w, d < 2^k, slot not valid           Parked and counted
+   6   Any other                                                 Dropped and counted
+   ==  ========================================================  ==================================================
+
+A parked command is written to slot base + (CmdSN mod 2^k) of the parked
+store, and its bit is set in a 512-bit valid map held in flops. A command
+whose slot is already valid, which is a duplicate or a retry of a parked
+command about to drain, is dropped. When ExpCmdSN advances, the sequencer
+checks the valid bit of the new ExpCmdSN's slot and on a hit drains the
+entry. The valid bit is cleared and the command is sent as if it had just
+been accepted, which advances ExpCmdSN again. The look-up runs one slot
+ahead, and a run of parked commands drains at one per cycle. An entry holds
+only bits 8 to 0 of CmdSN, and the upper bits are taken from ExpCmdSN. An
+entry whose session or CmdSN low bits differ from the expected ones is
+dropped and counted, and ExpCmdSN stays. A write of a session's control word
+clears the valid bits of the range it names, so that a reinstated session
+never drains a stale command.
+
+The parked store is a single-port SRAM. A park write and a drain read never
+fall on one edge, and the sequencer's pipeline guarantees this by itself. A
+drained command must reach stage D like any other slot, because a drained
+write takes a task there. The edges of the park write and the drain read are
+given in section 3.6.
+
+The pipeline stages are listed below, with e the edge at which the slot is
+registered at A.
+
+.. table:: Sequencer pipeline
+
+   =====  =====  ===============================================================
+   Stage  Edge   Work
+   =====  =====  ===============================================================
+   A      e      The arbiter registers the slot
+   \      e+1    The session SRAMs sample the session tag from the A register
+   R      e+2    The session words are registered at the macros
+   D      e+3    Window check, task index and decision registered
+   W      e+4    ExpCmdSN and statistics written back through port B, command word registered at the output FIFO
+   =====  =====  ===============================================================
+
+The SRAMs do not resolve a read and a write of one address on one edge. A
+slot reads at e+1 while the write-backs of the three slots ahead of it land
+at e+1 or later. Stage D therefore compares its session tag with the results
+of those slots (ages 1 to 3, the oldest being the write sampled on the edge
+of its own read) and takes the newest match. Back-to-back commands of one
+session decide at one per cycle, which is the forwarding within one cycle
+that the window check needs. The valid map, the free map and
+configuration writes of session words are forwarded in the same way, and a
+configuration operation meets the commands around it in arbiter order.
+
+A SCSI Command with the W bit set and an EDTL above 0 that is sent, at once
+or from the parked store, takes a task index at D from a 512-bit free map in
+flops. The next free index is searched one cycle ahead with the index taken
+in the current cycle masked out, and no index is given out twice. The
+sequencer sends ``task_open`` with the index, the generation (the low 4 bits
+of its count of task opens), ITT, EDTL, session and lane, and puts the index
+in the command word. A write that finds no free index is sent at once with
+the mark, and the command path never waits for a task. ``task_release``
+returns an index to the free map.
+
+Bit 5 of the command word's opcode field is the mark (Guthrie-PDU Interface,
+section 3.1). Initiator opcodes have it clear. On a SCSI write command it
+means that no task index was free. On any other opcode it means that the PDU
+was rejected, either for a failed data digest or because its opcode is not a
+command, and its CmdSN was not consumed.
+
+Commands leave through an 8-entry output FIFO in decision order. The arbiter
+issues a command or drain slot only while it holds a credit, so
+``dma_command_ready`` never stalls the pipeline (section 5.3).
+
+After a core reset the SRAM contents are undefined. The sequencer writes 0 to
+all 256 words of each session SRAM, one address per cycle through port B, and
+the R2T generator does the same for the open-task counts. The sweep takes 256
+cycles, and the arbiter issues its first slot after it. Lanes take beats
+meanwhile and hold their descriptors in their FIFOs. Every session is
+disabled after the sweep until firmware writes its control word.
+
+3.4 Task table, locator and R2T generator
+-----------------------------------------
+
+The task table holds four 32-bit words per task, each in its own SRAM: ITT,
+EDTL, progress and the R2T word. Progress is the next expected buffer offset.
+The R2T word is {session[7:0], generation[3:0], lane[1:0], field[17:0]}, in
+which the field is the open R2T's end offset modulo 2^18 while an R2T is
+open, and the task's next R2TSN while it waits for one. DataSN is not
+tracked. A 512-bit R2T-pending map in flops marks the tasks that wait for an
+R2T. Its bit is set at task open and at burst completion and is cleared when
+the R2T is sent or the task closes. An open task whose bit is clear has one
+R2T open (MaxOutstandingR2T=1).
+
+The target transfer tag (TTT) is {R2TSN[18:0], generation[3:0], index[8:0]}.
+Because firmware negotiates MaxBurstLength between 16 KiB and 256 KiB, a task
+has at most 2^18 R2Ts and bit 31 of a TTT is always 0, which keeps every TTT
+clear of the reserved value 0xFFFFFFFF. The end of the open R2T is recovered
+as progress + r, where r = (field − progress) mod 2^18 and r = 0 stands for
+2^18, because an open burst always has 1 to 2^18 bytes left.
+
+A task open writes all four words: ITT, EDTL, progress 0 and the R2T word
+with next R2TSN 0. It sets the pending bit and adds 1 to the session's count
+of open tasks. A task open cannot be refused, because the sequencer never
+waits for the task unit.
+
+The locator reads the task named by a data descriptor's TTT through port A
+and checks, in this order, the data digest, unsolicited data (TTT
+0xFFFFFFFF, since InitialR2T=Yes and ImmediateData=No), that the index is open
+with a matching generation, the session, the ITT, that the buffer offset
+equals progress, and that the PDU ends inside the open R2T. The first failing
+check gives the error cause (Guthrie-PDU Interface, section 3.2). A PDU that
+passes gives a placement request and adds its length to progress. A PDU that
+fails gives a placement request marked as an error and changes no task state.
+
+A passing PDU that reaches EDTL carries LAST and closes the task. The index
+returns to the sequencer, the pending bit is cleared and the session's count
+drops by 1. A passing PDU that reaches the end of the open R2T short of EDTL
+completes the burst. The locator then writes the next R2TSN, one more than
+the R2TSN in the PDU's TTT, into the R2T word and sets the pending bit.
+
+The R2T generator takes the pending tasks in turn. It reads a task's words
+through port A in cycles that the locator leaves free, and the session's
+MaxBurstLength from R2T SRAM 0. It sends one R2T as three beats on
+``tcp_r2t_`` (Guthrie-PDU Interface, section 3.3) with the length
+min(MaxBurstLength, EDTL − progress), writes the new end into the R2T word and
+clears the pending bit. A lane gives at most one Data-Out PDU per 13 cycles,
+so data slots take at most 4 in 13 cycles of port A and the generator is
+never starved.
+
+Port A is read at a fixed stage of every data slot and of every configuration
+read of tables 8 to 11, and the R2T generator reads in the cycles left free.
+Port B takes every write: task opens, the locator's progress and R2T-word
+writes and the R2T generator's R2T-word writes. A write that has to wait for
+port B is kept and forwarded to every read of its address, and the locator
+forwards its own pending writes by task index over ages 1 to 3. A port B
+write to the address that port A reads on the same edge is forwarded to the
+reader.
+
+Firmware closes aborted tasks, and the tasks of a failed connection, with a
+write to table 12. A close frees the index, clears the pending bit and lowers
+the session's count. A close of an index that is not open does nothing.
+
+3.5 Configuration
+-----------------
+
+An APB3 slave on ``pclk`` passes each transfer to the core domain through a
+four-phase request and acknowledge handshake, with a ``sync_cell`` on each of
+the two handshake signals. Every register lives in the core domain
+(Guthrie-PDU Interface, section 4), and a transfer completes once the core
+has performed it. After an APB reset no request is raised until the core has
+dropped the acknowledge of the previous one.
+
+Table operations leave the register file as the ``cfg_`` stream and pass the
+arbiter as slots of kind 2. Tables 0 to 3 belong to the sequencer and tables
+4 to 12 to the task unit. A unit answers a read with a one-cycle pulse and a
+write with nothing. A table command for an unmapped table, a write to a
+read-only table, or an index of 256 or more for tables 0 to 5 completes with
+``apb_pslverr`` high and does nothing.
+
+The lanes take their digest enables and restart from the lane control
+registers, and their error pulses feed the saturating counters of the lane
+error registers. The ``pm_`` inputs are synchronous to ``clk``.
+``pm_switched_reset`` is registered and drives the reset register of lanes 2
+and 3. ``pm_switched_idle`` is driven from a register that samples the
+clamped idle outputs of lanes 2 and 3, so it reads 0 while the clamp is
+enabled. Each clock domain has its own reset synchronizer (``reset_sync``).
+
+3.6 Sequencer ordering rules
+----------------------------
+
+This section summarizes Command Sequencer Ordering Rules once that document
+has been issued, including the edges of the park write and the drain read and
+what the Murphi models leave out.
+
+4 Memories
+==========
+
+All SRAMs are kit macros behind one wrapper per type (``sram_2p_256x32``,
+``sram_2p_512x32``, ``sram_1p_512x64``). The wrapper registers the read data
+at the macro's pins with no logic in between, ties the ``_DLY`` pins high and
+the BIST pins off, and writes whole words. The table below gives every SRAM
+and its use.
+
+.. table:: SRAMs
+
+   ==============  ===============================  =======  ==================================================
+   SRAM            Macro                            Index    Contents
+   ==============  ===============================  =======  ==================================================
+   Session 0       RM_IHPSG13_2P_256x32_c2_bm_bist  Session  ExpCmdSN
+   Session 1       RM_IHPSG13_2P_256x32_c2_bm_bist  Session  MaxCmdSN
+   Session 2       RM_IHPSG13_2P_256x32_c2_bm_bist  Session  Control word
+   Session 3       RM_IHPSG13_2P_256x32_c2_bm_bist  Session  Statistics word
+   Parked 0        RM_IHPSG13_1P_512x64_c2_bm_bist  Slot     Parked word, bits 63 to 0
+   Parked 1        RM_IHPSG13_1P_512x64_c2_bm_bist  Slot     Parked word, bits 127 to 64
+   Task 0          RM_IHPSG13_2P_512x32_c2_bm_bist  Task     ITT
+   Task 1          RM_IHPSG13_2P_512x32_c2_bm_bist  Task     EDTL
+   Task 2          RM_IHPSG13_2P_512x32_c2_bm_bist  Task     Progress (next expected buffer offset)
+   Task 3          RM_IHPSG13_2P_512x32_c2_bm_bist  Task     R2T word
+   R2T 0           RM_IHPSG13_2P_256x32_c2_bm_bist  Session  MaxBurstLength
+   R2T 1           RM_IHPSG13_2P_256x32_c2_bm_bist  Session  Count of open write tasks
+   ==============  ===============================  =======  ==================================================
+
+The ports are used as follows.
+
+.. table:: SRAM ports
+
+   ==============  ================================================  ==================================================
+   SRAM            Port A (read)                                     Port B (write)
+   ==============  ================================================  ==================================================
+   Session 0 to 3  Command, drain and configuration slots at e+1     Write-back at W, configuration, reset sweep
+   Parked 0 and 1  One port, a park write or a drain read per edge
+   Task 0 to 3     Locator, R2T generator, configuration reads       Task open, locator, R2T generator
+   R2T 0           R2T generator, configuration reads                Configuration
+   R2T 1           R2T generator, configuration reads                R2T generator at open and close, reset sweep
+   ==============  ================================================  ==================================================
+
+ExpCmdSN, MaxCmdSN, ITT, EDTL and progress fill their 32 bits. The words
+with fields are laid out below. Reserved bits are written as 0 whatever the
+write data, and read as 0.
+
+.. table:: Session control word (session 2)
+
+   =======  ==========  =====================================================
+   Bits     Field       Use
+   =======  ==========  =====================================================
+   31:16    \-          Reserved
+   15:12    SIZE        k, the range holds 2^k parked slots (0 to 9)
+   11:3     BASE        First parked slot of the range, a multiple of 2^k
+   2:1      \-          Reserved
+   0        ENABLE      The session takes part in the window check
+   =======  ==========  =====================================================
+
+.. table:: Session statistics word (session 3)
+
+   =======  ==========  =====================================================
+   Bits     Field       Use
+   =======  ==========  =====================================================
+   31:16    PARKED      Commands parked, saturating
+   15:0     DROPPED     Commands dropped, drained entries that disagree included, saturating
+   =======  ==========  =====================================================
+
+.. table:: Parked word (parked 1 holds bits 127 to 64, parked 0 bits 63 to 0)
+
+   =======  ==========  =====================================================
+   Bits     Field       Use
+   =======  ==========  =====================================================
+   127:96   SEQUENCE    The PDU's sequence number in its lane
+   95:64    ITT         Initiator task tag
+   63:32    EDTL        Needed at drain for the task open
+   31:23    CMDSN       CmdSN bits 8 to 0, checked at drain
+   22:15    SESSION     Session tag, checked at drain
+   14:13    LANE        Lane that received the PDU
+   12:7     OPCODE      BHS byte 0 bits 5 to 0
+   6:0      FLAGS       {I, F, R, W, ATTR[2:0]} as in the descriptor
+   =======  ==========  =====================================================
+
+Two stored bits are constant in a parked entry: opcode bit 5, since a
+rejected descriptor never parks, and I, since an immediate command never
+parks. They are kept so that the fields copy into the command word whole.
+
+.. table:: Task R2T word (task 3)
+
+   =======  ==========  =====================================================
+   Bits     Field       Use
+   =======  ==========  =====================================================
+   31:24    SESSION     Session of the task
+   23:20    GENERATION  Generation given at task open
+   19:18    LANE        Lane of the command, which carries the R2T
+   17:0     FIELD       End of the open R2T modulo 2^18, or the next R2TSN while pending
+   =======  ==========  =====================================================
+
+.. table:: R2T state words
+
+   =======  ======  ==============  =============================================
+   SRAM     Bits    Field           Use
+   =======  ======  ==============  =============================================
+   R2T 0    31:19   \-              Reserved
+   R2T 0    18:0    MAXBURST        MaxBurstLength in bytes, 16,384 to 262,144
+   R2T 1    31:10   \-              Reserved
+   R2T 1    9:0     OPEN            Open write tasks of the session, 0 to 512
+   =======  ======  ==============  =============================================
+
+5 Timing budgets
+================
+
+5.1 Period
+----------
+
+Read data arrives 5.25 ns (256x32), 6.42 ns (512x64) and 6.56 ns (512x32)
+after the clock at the slow corner, at the smallest load of the kit's
+Liberty, and nothing but the wrapper's flop follows an SRAM. Logic between
+flops is kept to about 20 gate levels. Setup is met at the slow corner (1.08
+V, 125 C) with 250 ps of uncertainty and 5% OCV, and hold at the slow and
+fast (1.32 V, −40 C) corners with 50 ps.
+
+5.2 Decision latency
+--------------------
+
+The latency of a command is counted in edges, from the edge that transfers
+the last beat of its header digest at ``tcp_rxN_`` (the last header beat when
+header digests are off) to the edge that registers its decision. The limit is
+ten. The edges of an uncontended command are the following.
+
+.. table:: Decision latency
+
+   ====  ==========  ============================================================
+   Edge  Unit        Event
+   ====  ==========  ============================================================
+   1     Lane        The last header beat enters the input register
+   2     Lane        The aligned word is registered
+   3     Lane        Header digest compared, descriptor written to the FIFO
+   4     Lane        Descriptor in the partition's output register
+   5     Arbiter     Slot registered (A)
+   6     Sequencer   Session SRAMs sample the session tag
+   7     Sequencer   Session words registered at the macros (R)
+   8     Sequencer   Decision registered (D)
+   9     Output      Command word registered at the output FIFO's input (W)
+   10    Output      Command word in the FIFO's head register, ``dma_command_valid`` high
+   11    Output      Command word transferred while ``dma_command_ready`` is high
+   ====  ==========  ============================================================
+
+The decision is registered at edge 8, which leaves 2 edges of the limit
+spare. A command PDU with a data segment gives its descriptor after the data
+digest, and its edges run the same way from the last beat of that digest. The
+limit of ten applies to command PDUs without a data segment, which includes
+every SCSI Command.
+
+The latency run measures accepted commands one at a time with
+``dma_command_ready`` held high. It counts edges from edge 1 to the edge that
+transfers the command word and subtracts 3, the edges from D to the transfer,
+which this specification fixes. The largest value of the run is printed as
+``FIGURE decision_cycles``.
+
+5.3 Throughput and credit loop
+------------------------------
+
+The arbiter issues one slot per cycle. Four lanes taking a beat every cycle
+deliver at most one minimum command PDU per 13 cycles each, about 0.31
+descriptors per cycle in all. The full rate of one command per cycle is
+needed for bursts, when the lane FIFOs hold descriptors that waited for the
+sequencer or the host. The sequencer's forwarding (section 3.3) keeps that
+rate for back-to-back commands of one session, and the output FIFO must keep
+it at the port.
+
+The arbiter holds a credit count, set to 8 by reset, that is the number of
+free output FIFO entries less the command and drain slots in flight. A slot
+that sends a word holds its credit until the word leaves the FIFO. A slot
+that drops or parks gives it back from D. The credit of a sent word is held
+over the edges below.
+
+.. table:: Credit loop
+
+   ======  ==================================================================
+   Edge    Event
+   ======  ==================================================================
+   e       Slot registered at A, credit count decremented
+   e+3     Decision registered at D
+   e+4     Command word registered at the output FIFO's input
+   e+5     Command word in the head register
+   e+6     Command word transferred, the pop registered as a credit return
+   e+7     Credit count incremented at the arbiter
+   ======  ==================================================================
+
+A credit is therefore out of the count for 7 cycles, and 7 slots in flight
+sustain one slot per cycle. The 8 entries cover that loop with one to spare,
+so a burst runs at one command per cycle and ``dma_command_ready`` never
+stalls the pipeline. Each register added to the loop lengthens it by one
+cycle, and a loop longer than 8 cycles needs a deeper FIFO.
+
+The workload run measures the rate in its burst phase. It holds
+``dma_command_ready`` low until ``tcp_rxN_ready`` of every lane has fallen
+with the lane's FIFO full of in-order commands, several of them back to back
+from one session, and offers no further beat. It then holds the ready high
+and prints as ``FIGURE commands_per_cycle`` the number of command words
+transferred in the burst divided by the number of edges from the first
+transfer to the last, both included. The goal is 1.0.
+
+5.4 Long paths
+--------------
+
+Paths between street regions (section 9) carry a pipeline register where
+they exceed about 600 um. The exceptions below have a whole cycle each.
+
+.. table:: Named long paths
+
+   ====================================================  =======================================
+   Path                                                  Length and treatment
+   ====================================================  =======================================
+   A register to the session SRAM address pins           About 1.5 mm, no logic after A
+   Output registers of lanes 2 and 3, clamp, arbiter, A  Lane column to arbiter column, one gate
+   D register to the output FIFO's input register        Sequencer street to output column
+   Credit return to the arbiter's count                  About 1.9 mm, one bit
+   ====================================================  =======================================
+
+The task open and the task release, between the sequencer street and the
+locator street, and the R2T generator's reads of task port A, between the
+dispatch street and the locator street, cannot cross the SRAM rows. They run
+through the arbiter column with a register there.
+
+5.5 Hold
+--------
+
+Every SRAM input has 0.3 to 1.0 ns of hold to meet at the slow corner, so
+about 1,000 delay cells are expected at the top after placement.
+
+5.6 Placed timing
+-----------------
+
+Placed timing at both corners is entered in this section, with the run that
+gave it, after the first full placement. Before routing it must be within
+about 5% of the period at the slow corner, with scan flops, clock gates, 5%
+derate and 250 ps of uncertainty included.
+
+6 Size
+======
+
+The planned cell counts are listed below. They are estimates, not synthesis
+results.
+
+.. table:: Planned cell counts
+
+   ==============================  ===========
+   Level                           Cells
+   ==============================  ===========
+   ``pdu_lane`` at depth 4         5,000 each
+   ``guthrie_pdu`` without lanes   12,000
+   Total                           32,000
+   ==============================  ===========
+
+The cell counts per level and per unit from the first full synthesis, and the
+``DESC_FIFO_DEPTH`` chosen from them, are entered in this section.
+
+7 Partitions and power domains
+==============================
+
+``pdu_lane`` is hardened once and placed four times. Lanes 0 and 1 connect to
+``VDD`` and lanes 2 and 3 to ``VDD_SW``, which makes the two southern lane
+macros the switched domain. The clamps, the lane reset registers and every
+other cell are in the always-on domain. ``VSS`` is one net for both domains.
+The UPF describes both domains, the off state of ``VDD_SW`` and the clamps as
+isolation on ``pm_clamp_enable``.
+
+The power-down order is the following:
+
+#. The TCP engines stop the streams of ports 2 and 3, and the power manager
+   waits for ``pm_switched_idle`` to avoid losing a PDU.
+#. ``pm_clamp_enable`` is asserted.
+#. ``pm_switched_reset`` is asserted.
+#. ``VDD_SW`` is switched off.
+
+The power-up order is the following:
+
+#. ``VDD_SW`` is switched on, with ``pm_switched_reset`` still asserted.
+#. ``pm_switched_reset`` stays asserted for at least 16 cycles of a running
+   ``clk``.
+#. ``pm_clamp_enable`` is released.
+#. ``pm_switched_reset`` is released.
+
+Steps 3 and 4 may come in either order. A lane in reset holds ``rx_ready``
+low, and the clamp gates the valid into the lane. No beat is taken that the
+port does not show as transferred.
+
+8 Resets
+========
+
+Each of the three resets can act alone. Their effects are given below.
+
+.. table:: Resets
+
+   ========================  ==============================================================
+   Reset                     Effect
+   ========================  ==============================================================
+   ``rst_n`` (core)          Resets everything in the core domain, the four lanes included.
+                             The reset sweep follows. APB transfers wait with
+                             ``apb_pready`` low and complete after the reset, table
+                             operations after the sweep
+   ``presetn`` (APB)         Resets the APB slave on ``pclk`` only, and the core runs on
+                             with its registers and tables kept
+   ``pm_switched_reset``     Resets lanes 2 and 3 only. Their partial PDUs and the
+                             descriptors in their FIFOs are lost, and their sequence
+                             numbers restart at 0. Descriptors already taken by the
+                             arbiter, and parked commands, go on
+   ========================  ==============================================================
+
+During a core reset ``tcp_rxN_ready``, ``dma_command_valid``,
+``dma_place_valid`` and ``tcp_r2t_valid`` are low, and no port accepts a
+transfer while the logic behind it is in reset. After the reset the maps are
+empty, every task index is free, the registers hold their reset values and
+every session is disabled by the sweep. MaxBurstLength and the task words
+stay undefined until written. A transfer that meets a core reset is performed
+after it, and once more if it had been performed before the reset. A
+transfer cut by an APB reset is performed once or not at all.
+
+A beat offered in the first cycle after a lane's reset ends is taken once
+``tcp_rxN_ready`` rises. An APB transfer started in the first ``pclk`` cycle
+after either reset completes normally.
+
+9 Floorplan
+===========
+
+The core is planned at about 2,620 x 1,750 um (3:2), which is 4,585,000 um².
+Utilization counts the cells, taps and all macros over the core. At 56% the
+cells and macros take 2,567,600 um². The 12 SRAMs take 1,480,405 um², which
+leaves 1,087,195 um² for the cells. Scan, the clock tree, repair and about
+1,000 SRAM hold buffers are expected to add about 20% to the synthesized
+area and bring the cells to 0.99 to 1.04 mm², 54 to 55% in all. The outline
+is fixed at RTL freeze from the cell area of the first full pass after clock
+tree and repair, not from synthesis.
+
+Macros keep a 40 um halo, and two macros or a macro and the core edge are 40
+um apart. The SRAMs keep R0 or MX, because their pins lie on the bottom edge
+on Metal2 and a rotation would turn the layer. They are stacked in three
+sandwiches whose pins face a shared logic street. No signal crosses an SRAM
+row, since Metal1 to Metal4 are blocked there. North-south traffic uses the
+arbiter and output columns.
+
+The columns are listed below, with x from the west edge of the core.
+
+.. table:: Columns
+
+   ===============  ============  ==============================================================
+   Column           x (um)        Contents
+   ===============  ============  ==============================================================
+   Lane column      0 to 520      Lanes at x 20 to 520, and a 20 um always-on strip west of lanes
+                                  2 and 3 for the clamps of ``tcp_rx2_ready`` and ``tcp_rx3_ready``
+                                  and the valid gates
+   Arbiter column   520 to 740    Output clamps of lanes 2 and 3, arbiter, resets, clock gating,
+                                  ``pm_`` logic
+   Streets          740 to 2,430  The three sandwiches
+   Output column    2,430 to      Command and placement output FIFOs at the east pins, APB slave
+                    2,620         and register file at the north end
+   ===============  ============  ==============================================================
+
+The street width of 1,690 um is set by the widest row. Two parked SRAMs take
+2 x 784.48 um with three 40 um spaces, 1,688.96 um. The other rows are
+narrower, with 1,525.66 um for two 256x32 macros and 1,490.98 um for two
+512x32 macros.
+
+The six macro rows are 3 x 136.97 + 191.34 + 2 x 219.77 = 1,041.79 um high.
+With 40 um at the north and south edges and 40 um between the back-to-back
+rows of two sandwiches, 548.21 um is left for three streets of 182.74 um,
+each with 102.74 um (27 rows) for cells between the halos. The rows are given
+below, with y from the south edge of the core and the macros from x 780.
+
+.. table:: Macro rows
+
+   ==================  ==========  =====================  ===========================================
+   Row                 Placement   y (um)                 Pins face
+   ==================  ==========  =====================  ===========================================
+   Session 0, 1        R0          1,573.03 to 1,710.00   Sequencer street
+   Sequencer street                1,390.29 to 1,573.03   Window check, forwarding, maps
+   Session 2, 3        MX          1,253.32 to 1,390.29   Sequencer street
+   Parked 0, 1         R0          1,021.98 to 1,213.32   Dispatch street
+   Dispatch street                 839.25 to 1,021.98     Drain, R2T generator, command output
+   R2T 0, 1            MX          702.28 to 839.25       Dispatch street
+   Task 0, 1           R0          442.51 to 662.28       Locator street
+   Locator street                  259.77 to 442.51       Locator, task table ports
+   Task 2, 3           MX          40.00 to 259.77        Locator street
+   ==================  ==========  =====================  ===========================================
+
+The lane outline is planned at 499.20 x 400.68 um (1,040 sites by 106 rows).
+The northern half of the column holds lanes 0 and 1 and a 60 um gap for the
+``tcp_r2t_`` pins at y 875 to 935. The southern half holds lanes 3 and 2 and
+the end of the ``VDD_SW`` straps at the domain boundary. At the average cell
+size of the whole design, about 32 um² after clock tree and repair, a lane of
+5,000 cells takes about 160,000 um², 80% of its outline. The lane's own
+first full pass decides whether the column can stay at 520 um. A wider
+column moves the streets east and widens the core.
+
+10 Clocking
+===========
+
+The clocks are listed below.
+
+.. table:: Clocks
+
+   =========  ========  ======================  ========  ==========================
+   Clock      Period    Modes                   Pin edge  Uncertainty (setup, hold)
+   =========  ========  ======================  ========  ==========================
+   ``clk``    8.0 ns    ``func``, ``sw_off``    South     250 ps, 50 ps
+   ``pclk``   20.0 ns   ``func``, ``sw_off``    North     250 ps, 50 ps
+   Both       40.0 ns   ``shift``               \         250 ps, 50 ps
+   =========  ========  ======================  ========  ==========================
+
+``pclk`` is asynchronous to ``clk``. The only crossing is the APB handshake,
+and it passes through ``sync_cell`` alone. The ``pm_`` inputs are synchronous
+to ``clk`` and need no synchronizer.
+
+Flops that load under an enable, such as FIFO entries, the 512-bit maps and
+register fields, are clock-gated through ``clock_gate``, whose test enable is
+driven by ``test_mode``. The top's tree drives each lane's ``clk`` pin, and
+each lane has its own tree behind it. No buffer of either tree drives more
+than 8 sinks.
+
+11 Power grid and IR drop
+=========================
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
+straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1
+(vertical) and TopMetal2 (horizontal) straps. The lane's grid ends on Metal5
+with its supply pins there, and the top joins it from TopMetal1. The top's
+``VDD_SW`` TopMetal1 straps run north from the south taps over lanes 3 and 2
+and stop at the domain boundary, where the ``VDD`` straps over lanes 1 and 0
+begin. ``VSS`` is joined in metal across both domains.
+
+The supply taps are fixed by the chip's top on TopMetal2 along the north and
+south edges, with the four ``VDD_SW`` taps on the western half of the south
+edge under lanes 3 and 2. Their positions are listed in Guthrie-PDU
+Integration Notes, section 3.
+
+The limit is 2% (24 mV) of static drop at 1.25 times the power of the peak
+workload. Static drop scales with current, which makes the limit 1.6% at the
+workload's own power, and it is shared between the levels because their drops
+add. The shares below apply to each of ``VDD``, ``VDD_SW`` and ``VSS``.
+
+.. table:: IR drop budget at the workload's own power
+
+   ================  =======  =======
+   Level             Share    Drop
+   ================  =======  =======
+   ``pdu_lane``      0.5%     6.0 mV
+   ``guthrie_pdu``   1.1%     13.2 mV
+   Total             1.6%     19.2 mV
+   ================  =======  =======
+
+The peak workload is all four lanes taking a beat every cycle, minimum
+command PDUs mixed with Data-Out PDUs, both digests on and every output
+stream ready. Its activity comes from the workload run.
+
+12 Test
+=======
+
+Every flop is a scan flop. A chain holds at most 600 flops and stays inside
+one power domain and one clock domain. Each lane has its own chains, declared
+as ports of ``pdu_lane``. The chains are listed below.
+
+.. table:: Scan chains
+
+   ======  ===========  ========  ==============  ==============================================
+   Chains  Domain       Clock     Flops at most   Logic
+   ======  ===========  ========  ==============  ==============================================
+   0-7     ``VDD``      ``clk``   2,400 a lane    Lanes 0 and 1, lane L on chains 4L to 4L+3
+   8-15    ``VDD_SW``   ``clk``   2,400 a lane    Lanes 2 and 3, scan outputs through the clamps
+   16-25   ``VDD``      ``clk``   6,000           Core-clock logic of the top level
+   26      ``VDD``      ``pclk``  600             APB slave
+   ======  ===========  ========  ==============  ==============================================
+
+In ``shift`` both clocks run at 40.0 ns with ``scan_en`` and ``test_mode``
+high. ``test_mode`` opens every clock gate and takes every reset straight
+from its pin, the lane resets and the clamp included, to avoid resetting a
+lane while shifting. Chains 8 to 15 need ``VDD_SW`` on and the clamp
+released. No chain ends on the first stage of a synchronizer. The three
+512-bit maps and the command FIFO alone hold 2,560 of the 6,000 flops that
+chains 16 to 25 can take. The chain count is checked against the flop count
+of the first synthesis.
+
+13 Verification
+===============
+
+The reference model (``pdu_reference``) follows this specification and the
+interface document. The self-checking testbench ``guthrie_pdu_tb`` drives the
+top level, lanes included, compares every word at ``dma_command_``,
+``dma_place_`` and ``tcp_r2t_`` with the model, and runs once for each test
+below. All runs together must stay under 40 seconds.
+
+.. table:: Testbench runs
+
+   ==================  ==============================================================
+   Run                 Contents
+   ==================  ==============================================================
+   ``workload``        Four lanes at full beat rate, minimum commands mixed with
+                       Data-Out, both digests on, burst phase, activity for power
+   ``latency``         Single commands per lane with digests on and off
+   ``ordering``        Windows open, full and closed across the 2^32 wrap, parking,
+                       drains, retries, immediate, Login and SNACK commands
+   ``digest``          Header and data digest failures, rejected commands and their
+                       resends, resynchronisation and lane restart
+   ``dataout``         Multi-burst writes, error causes, placement stalls, task reuse
+   ``taskfull``        All 512 tasks open, writes without a task, task close
+   ``backpressure``    Random ready on every output stream
+   ``resets``          Each reset alone in mid-traffic, and an access in the first
+                       cycle after each
+   ``power``           Power-down and power-up of lanes 2 and 3 in mid-traffic, in
+                       both release orders
+   ``config``          Registers and table operations with traffic in flight
+   ==================  ==============================================================
+
+``FIGURE decision_cycles`` is defined in section 5.2 and ``FIGURE
+commands_per_cycle`` in section 5.3. Every run must pass on RTL, on the
+synthesized netlist and on the final netlist, from random and all-ones
+starts, under ``signoff``, which also judges coverage and mutants.
+``signoff`` is configured for ``pdu_lane`` and ``guthrie_pdu`` with the
+limits of this specification.
+
+The sequencer's ordering rules are model-checked in Murphi before its RTL is
+written. ``sequencer_messages`` models the messages between initiators, lanes,
+sequencer and firmware, and treats a message that a state does not expect as
+an error. ``sequencer_pipeline`` models the pipeline of section 3.3 cycle by
+cycle. Both check ownership, data, order and deadlock, run with ``make
+model`` outside CI, and every counterexample becomes a bench test. Each design
+review finding names its test in Guthrie-PDU Design Review.
+
+The project's own scripts cover what ``signoff`` does not measure, as listed
+below.
+
+.. table:: Project checks
+
+   ==============================  ===========================================================
+   Check                           Contents
+   ==============================  ===========================================================
+   Domain-off simulation           Final netlist with ``VDD_SW`` off and the outputs of lanes
+                                   2 and 3 unknown. No unknown passes the clamps, lanes 0 and
+                                   1 run correct traffic, lanes 2 and 3 run correct traffic
+                                   after power returns
+   Scan shift simulation           A pattern through every chain
+   Four-state reset simulation     Icarus, no control output unknown after reset
+   Flat timing                     Both levels from their final netlists and parasitics
+   Utilization                     Cell and macro area over the core after the first full pass
+   Skew and insertion delay        Port registers and lane clock pins
+   ``check_floorplan``             Utilization, keep-outs, pin sides, macro orientation,
+                                   chains and routing layers of the placed design, in CI
+   ==============================  ===========================================================
