@@ -108,10 +108,12 @@ reflected, initial value and final XOR 0xFFFFFFFF), sent least significant
 byte first. The header digest covers the BHS and AHS. The data digest covers
 the data segment with its padding.
 
-``tcp_rxN_ready`` is low while the lane is in reset, while its descriptor FIFO
-is full and, for lanes 2 and 3, while ``pm_clamp_enable`` is high. A lane
-takes a beat only when the port shows the transfer, so a beat offered while
-the clamp is enabled is never taken.
+``tcp_rxN_ready`` is low while the lane is in reset and while its descriptor
+FIFO is full. For lanes 2 and 3 it is also low from the edge after
+``pm_clamp_enable`` rises until the edge after it falls, because the clamp
+acts from a register, and during a core reset. A lane takes a beat only when
+the port shows the transfer, so a beat offered while the clamp acts is never
+taken.
 
 Every delineated PDU gets a 32-bit sequence number, counted from 0 in its lane
 at each lane reset and lane restart. The host uses it, with the lane, to find
@@ -171,8 +173,9 @@ counted in its session's statistics word.
 Initiator opcodes have bit 5 clear, so that bit carries the mark. For a SCSI
 Command with W set and an expected data transfer length above 0, the mark
 means that no task index was free: the host answers it with TASK SET FULL. For
-any other opcode, the mark means that the PDU was rejected for a failed data
-digest: its CmdSN was not consumed and the host discards it.
+any other opcode, the mark means that the PDU was rejected, for a failed data
+digest or for an opcode that is not a command: its CmdSN was not consumed and
+the host discards it. The header in the receive ring holds the true opcode.
 
 The expected data transfer length is not in the word. The host reads it, with
 the CDB and LUN, from the header in the receive ring.
@@ -253,10 +256,10 @@ nothing.
    0x010    POWER_STATUS        RO      Bit 0 clamp enabled, bit 1 switched reset, bit 2 switched idle
    0x100    LANE0_CONTROL       RW      Lane 0 control (below)
    0x104    LANE0_STATUS        RO      Lane 0 status (below)
-   0x108    LANE0_ERRORS        RW1C    Lane 0 digest error counts (below)
-   0x110    LANE1_CONTROL       RW      Lane 1, as lane 0
-   0x120    LANE2_CONTROL       RW      Lane 2, as lane 0
-   0x130    LANE3_CONTROL       RW      Lane 3, as lane 0
+   0x108    LANE0_ERRORS        RW      Lane 0 digest error counts, cleared by any write (below)
+   0x110    LANE1_CONTROL       RW      Lane 1, with STATUS at 0x114 and ERRORS at 0x118
+   0x120    LANE2_CONTROL       RW      Lane 2, with STATUS at 0x124 and ERRORS at 0x128
+   0x130    LANE3_CONTROL       RW      Lane 3, with STATUS at 0x134 and ERRORS at 0x138
    0x200    TABLE_ADDRESS       RW      Bits 8:0 index, bits 19:16 table
    0x204    TABLE_WRITE_DATA    RW      Data for the next table write
    0x208    TABLE_COMMAND       WO      Bit 0: 1 writes, 0 reads the addressed table word
@@ -282,7 +285,13 @@ knows it: the firmware restarts a lane only after the TCP engine has resumed
 the stream at a PDU boundary. Digest enables must not change inside a PDU.
 
 Table operations pass through the arbiter as pipeline slots, in order with the
-descriptors around them (section 5). The tables are the following.
+descriptors around them (section 5). After a core reset the block clears every
+session control and statistics word and every open-task count, which takes
+256 cycles. Descriptors and table operations wait for that sweep, and lanes
+may take beats meanwhile. The other table words are undefined until firmware
+or a task open writes them. A table operation on an unmapped table, a write to
+a read-only table or an index beyond the table completes with
+``apb_pslverr`` high and is not issued. The tables are the following.
 
 .. table:: Tables
 
@@ -293,7 +302,7 @@ descriptors around them (section 5). The tables are the following.
    1      Session MaxCmdSN         0-255  RW      MaxCmdSN
    2      Session control          0-255  RW      Bit 0 enable, bits 11:3 parked-slot base, bits 15:12 size k (0 to 9)
    3      Session statistics       0-255  RW      Bits 15:0 commands dropped, bits 31:16 commands parked, saturating
-   4      R2T burst                0-255  RW      Bits 17:0 MaxBurstLength in bytes (16384 to 262144)
+   4      R2T burst                0-255  RW      Bits 18:0 MaxBurstLength in bytes (16384 to 262144)
    5      R2T open tasks           0-255  RO      Bits 9:0 count of the session's open write tasks
    8      Task ITT                 0-511  RO      ITT
    9      Task EDTL                0-511  RO      Expected data transfer length
@@ -323,7 +332,7 @@ or resource.
    APB write to a task with Data-Out in flight     Ordered at the arbiter in the same way
    Port A read and port B write of one address     The reader gets the written data (forwarded around the SRAM)
    Park and drain on one edge                      Cannot occur: the parked store takes one access a cycle by design
-   Task open beside a locator write                Different task indices: no interaction. The same index cannot occur, since a task gets no Data-Out before its first R2T
+   Task open beside a locator write                Both use port B of the task table. The open is never refused; a locator write to another index is kept and forwarded. The same index cannot occur, since a task gets no Data-Out before its first R2T
    Two write commands on consecutive cycles        Different task indices; no index is given out twice
    Command and Data-Out heads in several lanes     Round robin over the lanes with a head that its unit can take
    ==============================================  ==============================================================
