@@ -302,7 +302,7 @@ a read-only table or an index beyond the table completes with
    1      Session MaxCmdSN         0-255  RW      MaxCmdSN
    2      Session control          0-255  RW      Bit 0 enable, bits 11:3 parked-slot base, bits 15:12 size k (0 to 9)
    3      Session statistics       0-255  RW      Bits 15:0 commands dropped, bits 31:16 commands parked, saturating
-   4      R2T burst                0-255  RW      Bits 18:0 MaxBurstLength in bytes (16384 to 262144)
+   4      R2T burst                0-255  RW      Bits 17:0 MaxBurstLength in bytes (16384 to 262143, 0 meaning 262144)
    5      R2T open tasks           0-255  RO      Bits 9:0 count of the session's open write tasks
    8      Task ITT                 0-511  RO      ITT
    9      Task EDTL                0-511  RO      Expected data transfer length
