@@ -1,0 +1,108 @@
+{
+  "top": "guthrie_pdu",
+  "files": [
+    "rtl/guthrie_pdu.v",
+    "rtl/power_control.v",
+    "rtl/pdu_ready_clamp.v",
+    "rtl/pdu_clamp.v",
+    "rtl/pdu_lane.v",
+    "rtl/lane_input.v",
+    "rtl/lane_packer.v",
+    "rtl/lane_framer.v",
+    "rtl/lane_crc32c.v",
+    "rtl/lane_descriptor.v",
+    "rtl/lane_desc_fifo.v",
+    "rtl/apb_bridge_pclk.v",
+    "rtl/apb_bridge_core.v",
+    "rtl/reg_file.v",
+    "rtl/pdu_arbiter.v",
+    "rtl/cmd_sequencer.v",
+    "rtl/seq_valid_map.v",
+    "rtl/seq_drain_engine.v",
+    "rtl/seq_free_map.v",
+    "rtl/cmd_output_fifo.v",
+    "rtl/task_unit.v",
+    "rtl/locator.v",
+    "rtl/task_table_bank.v",
+    "rtl/task_state_map.v",
+    "rtl/task_open_queue.v",
+    "rtl/r2t_generator.v",
+    "rtl/r2t_state_table.v",
+    "rtl/place_output_fifo.v",
+    "rtl/sram_2p_256x32.v",
+    "rtl/sram_2p_512x32.v",
+    "rtl/sram_1p_512x64.v",
+    "rtl/clock_gate.v",
+    "rtl/sync_cell.v",
+    "rtl/reset_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "guthrie_pdu_tb",
+    "files": [
+      "tb/pdu_reference.sv",
+      "tb/guthrie_pdu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering",
+      "+test=digest",
+      "+test=dataout",
+      "+test=taskfull",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=power",
+      "+test=config"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pdu_reference.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/guthrie_pdu/config.mk",
+    "sdc": [
+      "constraints/guthrie_pdu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_commands_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
