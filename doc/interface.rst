@@ -201,6 +201,9 @@ the locator takes them.
    3:0          CAUSE       Error cause (table below), 0 when ERROR is clear
    ===========  ==========  ===============================================================
 
+When several causes apply, the lowest-numbered one is given. The causes are
+the following.
+
 .. table:: Error causes
 
    =====  ===============================================================
