@@ -36,7 +36,7 @@ planned unless its table names the run that measured it.
    Command rate                 1 per cycle, back-to-back commands of one session included
    Decision latency             8 edges, limit 10
    SRAM macros                  12
-   Standard cells               about 32,000 after synthesis, about 20,000 of them in the lanes
+   Standard cells               about 38,000 after synthesis (corrected from 32,000), about 9,000 of them in the lanes
    Core outline                 about 2,620 x 1,750 um at 56% utilization
    Static IR drop               24 mV (2%) per rail at 1.25 times the peak workload's power
    ===========================  ============================================================
@@ -107,12 +107,12 @@ rejected. Data-Out PDUs give theirs after the data digest. Every PDU carries
 a 32-bit sequence number, counted from 0 at each lane reset and restart, with
 which the host finds the full header in the receive ring.
 
-Descriptors wait in a FIFO of ``DESC_FIFO_DEPTH`` entries (2 to 8, planned
-4). The FIFO is a flop array with a clock gate per entry, and its head is
-registered at the partition's output. A full FIFO deasserts ``rx_ready``, and
-so does a lane in reset. A lane absorbs ``DESC_FIFO_DEPTH`` back-to-back
-minimum command PDUs (52 bytes, 13 beats) while the arbiter takes nothing
-from it. The depth sets how long a lane rides out a busy sequencer and does
+Descriptors wait in a FIFO of ``DESC_FIFO_DEPTH`` entries (2 to 8, set to 2
+in section 6). The FIFO is a flop array with a clock gate per entry, and its
+head is registered at the partition's output. A full FIFO deasserts
+``rx_ready``, and so does a lane in reset. Because the output register holds
+one more, a lane absorbs ``DESC_FIFO_DEPTH`` + 1 back-to-back minimum command
+PDUs (52 bytes, 13 beats) while the arbiter takes nothing from it. The depth sets how long a lane rides out a busy sequencer and does
 not change the throughput.
 
 3.2 Clamps and arbiter
@@ -460,8 +460,8 @@ parks. They are kept so that the fields copy into the command word whole.
    =======  ======  ==============  =============================================
    SRAM     Bits    Field           Use
    =======  ======  ==============  =============================================
-   R2T 0    31:19   \-              Reserved
-   R2T 0    18:0    MAXBURST        MaxBurstLength in bytes, 16,384 to 262,144
+   R2T 0    31:18   \-              Reserved
+   R2T 0    17:0    MAXBURST        MaxBurstLength in bytes, 16,384 to 262,143, 0 meaning 262,144
    R2T 1    31:10   \-              Reserved
    R2T 1    9:0     OPEN            Open write tasks of the session, 0 to 512
    =======  ======  ==============  =============================================
@@ -600,21 +600,54 @@ derate and 250 ps of uncertainty included.
 6 Size
 ======
 
-The planned cell counts are listed below. They are estimates, not synthesis
-results.
+The planned size was 32,000 cells after synthesis, 20,000 of them in the four
+lanes, with ``DESC_FIFO_DEPTH`` as the parameter that moves it. The first
+synthesis of the whole RTL (``scripts/count_cells.sh`` at commit 11c1efa,
+Yosys with the slow library, buffers and ties excluded) gave the counts
+below, per unit and per level, at a depth of 2.
 
-.. table:: Planned cell counts
+.. table:: Cells per unit at the first synthesis, depth 2
 
    ==============================  ===========
-   Level                           Cells
+   Unit                            Cells
    ==============================  ===========
-   ``pdu_lane`` at depth 4         5,000 each
-   ``guthrie_pdu`` without lanes   12,000
-   Total                           32,000
+   Command sequencer               13,753
+   Task unit                       9,628
+   Command output FIFO             3,000
+   Arbiter                         1,057
+   Register file                   923
+   Clamps (two lanes)              342
+   APB bridge                      139
+   Power control                   16
+   ``guthrie_pdu`` without lanes   28,858
+   ``pdu_lane``, each              2,306
+   Four lanes                      9,224
+   All levels                      38,082
    ==============================  ===========
 
-The cell counts per level and per unit from the first full synthesis, and the
-``DESC_FIFO_DEPTH`` chosen from them, are entered in this section.
+The depth moves only the lanes, as the following table shows.
+
+.. table:: Total cells against the descriptor FIFO depth
+
+   =====  ================  ============
+   Depth  ``pdu_lane``      All levels
+   =====  ================  ============
+   2      2,306             38,082
+   4      2,790             40,018
+   8      3,854             44,280
+   =====  ================  ============
+
+``DESC_FIFO_DEPTH`` is set to 2, the value nearest the planned 32,000 cells.
+The design is still about 6,000 cells over the plan with the parameter set,
+because the plan underestimated the top level. Its three 512-bit flag maps in
+flops (parked-slot valid, task free, and the task open and R2T-pending map)
+with their search and forwarding logic take about 12,000 cells, and the
+8-entry command FIFO 3,000. The lanes came out at half their estimate. The
+planned size is therefore corrected to about 38,000 cells, of which about
+9,000 are in the lanes. No function was added or removed to move the count.
+
+The flow's own synthesis maps for speed and counts more cells. Its figures
+for each level are in the table of runs.
 
 7 Partitions and power domains
 ==============================
