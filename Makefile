@@ -7,9 +7,12 @@ SHELL    := /bin/bash
 SIGNOFF  ?= signoff
 LEVELS   := pdu_lane guthrie_pdu
 
-.PHONY: all ci bench mutants signoff clean
+.PHONY: all ci bench mutants clean
 
 all: bench
+
+include model/model.mk
+include flow/flow.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -22,14 +25,14 @@ bench:
 
 mutants:
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/mutants_$$level || exit 1; \
+	    $(SIGNOFF) run signoff/$$level.toml --only mutants -j 6 --out build/signoff/mutants_$$level || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench
+ci: bench mutants ci-flow
 
 clean:
 	rm -rf build/*
