@@ -119,12 +119,12 @@ Scan uses the pins below.
    ==================  =====  =====  ==========================================================
    ``scan_en``         in     1      Shift enable
    ``test_mode``       in     1      Opens every clock gate, takes every reset from its pin
-   ``scan_in``         in     27     Chain inputs
-   ``scan_out``        out    27     Chain outputs, held low outside scan
+   ``scan_in``         in     31     Chain inputs
+   ``scan_out``        out    31     Chain outputs, held low outside scan
    ==================  =====  =====  ==========================================================
 
 Chains 0 to 15 run through the lanes, lane L on chains 4L to 4L+3, chains 16
-to 25 through the core-clock logic of the top level and chain 26 through the
+to 29 through the core-clock logic of the top level and chain 30 through the
 ``pclk`` logic. No chain holds more than 600 flops or leaves its power
 domain or clock domain. Shift runs at 25 MHz on both clocks, with
 ``test_mode`` and ``scan_en`` high and a budget of 10.0 ns on every pin. The

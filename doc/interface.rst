@@ -22,12 +22,12 @@ by interface, with the die edge that each group occupies.
    ``presetn``         in     1      APB reset, active low, asserted asynchronously
    ``scan_en``         in     1      Scan shift enable
    ``test_mode``       in     1      Enables clock gates and bypasses reset synchronizers
-   ``scan_in``         in     27     Scan chain inputs
-   ``scan_out``        out    27     Scan chain outputs
+   ``scan_in``         in     31     Scan chain inputs
+   ``scan_out``        out    31     Scan chain outputs
    ==================  =====  =====  ======================================================
 
 Scan chains 0 to 15 run through the lanes (lane L holds chains 4L to 4L+3),
-chains 16 to 25 through the core-clock logic of the top level, and chain 26
+chains 16 to 29 through the core-clock logic of the top level, and chain 30
 through the ``pclk`` logic. Outside scan, ``scan_out`` is held low.
 
 .. table:: TCP receive streams (N = 0 to 3), west edge

@@ -860,8 +860,8 @@ as ports of ``pdu_lane``. The chains are listed below.
    ======  ===========  ========  ==============  ==============================================
    0-7     ``VDD``      ``clk``   2,400 a lane    Lanes 0 and 1, lane L on chains 4L to 4L+3
    8-15    ``VDD_SW``   ``clk``   2,400 a lane    Lanes 2 and 3, scan outputs through the clamps
-   16-25   ``VDD``      ``clk``   6,000           Core-clock logic of the top level
-   26      ``VDD``      ``pclk``  600             APB slave
+   16-29   ``VDD``      ``clk``   8,400           Core-clock logic of the top level
+   30      ``VDD``      ``pclk``  600             APB slave
    ======  ===========  ========  ==============  ==============================================
 
 In ``shift`` both clocks run at 40.0 ns with ``scan_en`` and ``test_mode``
@@ -869,9 +869,10 @@ high. ``test_mode`` opens every clock gate and takes every reset straight
 from its pin, the lane resets and the clamp included, to avoid resetting a
 lane while shifting. Chains 8 to 15 need ``VDD_SW`` on and the clamp
 released. No chain ends on the first stage of a synchronizer. The three
-512-bit maps and the command FIFO alone hold 2,560 of the 6,000 flops that
-chains 16 to 25 can take. The chain count is checked against the flop count
-of the first synthesis.
+512-bit maps and the command FIFO alone hold 2,560 flops. The first
+synthesis gave 7,414 flops at the top level, more than the ten chains first
+planned could take, so the top level has fourteen core-clock chains
+(16 to 29, 8,400 flops at most) and chain 30 on ``pclk``.
 
 13 Verification
 ===============

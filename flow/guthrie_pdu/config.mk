@@ -1,0 +1,70 @@
+# ============================================================================
+# config.mk
+# Top-level synthesis and implementation settings
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_2P_256x32_c2_bm_bist \
+                RM_IHPSG13_2P_512x32_c2_bm_bist \
+                RM_IHPSG13_1P_512x64_c2_bm_bist
+LANE_VIEWS   ?= $(PROJECT_ROOT)/build/pdu_lane/views
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = guthrie_pdu
+export DESIGN_NICKNAME = guthrie_pdu
+TOP_VERILOG          ?= $(wildcard $(PROJECT_ROOT)/rtl/*.v)
+export VERILOG_FILES   = $(TOP_VERILOG)
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/guthrie_pdu.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Map at the sign-off corner, with the lane left as a black box macro
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export SYNTH_BLACKBOXES = pdu_lane
+
+# ABC's area script maps for delay on this kit, and its buffers are removed
+# at the floorplan (signoff's closing notes, ihp-sg13g2 at size)
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_HIERARCHICAL     = 0
+export NUM_CORES              = 4
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+
+export FLOW_DIR     = $(PROJECT_ROOT)/flow
+export LEVEL_DIR   ?= $(PROJECT_ROOT)/build/guthrie_pdu
+export SIGNOFF_MODE ?= func
+
+# Macros: the SRAMs from the kit and the placed lane's abstract
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+                         $(LANE_VIEWS)/pdu_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+                              $(LANE_VIEWS)/pdu_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+                              $(LANE_VIEWS)/pdu_lane_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+                              $(LANE_VIEWS)/pdu_lane_typ.lib
+
+# Floorplan: the plan's core of 2,620 x 1,750 um in whole sites and rows,
+# with a 30.24 um margin for the supply taps
+export CORE_SITES  = 5458
+export CORE_ROWS   = 463
+export CORE_MARGIN_SITES = 63
+export CORE_MARGIN_ROWS  = 8
+
+# Scan: fourteen chains on clk and one on pclk, declared as ports
+export SCAN_CHAINS = clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29} pclk {30}
+
+# Global placement
+export PLACE_DENSITY = 0.60

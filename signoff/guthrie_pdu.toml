@@ -1,0 +1,83 @@
+include = "signoff/guthrie_pdu.limits.toml"
+design  = "designs/guthrie_pdu.json"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+# All lanes up
+[[mode]]
+name = "func"
+sdc  = ["constraints/guthrie_pdu.sdc"]
+
+# Lanes 2 and 3 unpowered, their clamp held by case analysis
+[[mode]]
+name = "sw_off"
+sdc  = ["constraints/guthrie_pdu.sdc"]
+
+# Scan shift at 40 ns on both clocks
+[[mode]]
+name = "shift"
+sdc  = ["constraints/guthrie_pdu.sdc"]
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+# The level's build folder, which -D level_dir=... points at another build
+[vars]
+level_dir = "build/guthrie_pdu"
+
+[files]
+synth = "$level_dir/synth.v"
+odb   = "$level_dir/final.odb"
+gds   = "$level_dir/final.gds"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "pdu_lane"
+lef  = "build/pdu_lane/views/pdu_lane.lef"
+gds  = "build/pdu_lane/final.gds"
+lib  = { slow = "build/pdu_lane/views/pdu_lane_slow.lib", typical = "build/pdu_lane/views/pdu_lane_typ.lib", fast = "build/pdu_lane/views/pdu_lane_fast.lib" }
+
+# ---------------------------------------------------------------------------
+# Test
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces every flop by a scan flop and stitches chains 16 to 30 to these ports after global placement"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func", "sw_off"]
+reason = "outside pins, asserted asynchronously and released through reset_sync in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.request", "*.acknowledge_n"]
+reason = "APB request (pclk to clk) and acknowledge (clk to pclk) levels of the four-phase handshake, each into a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.request_address", "*.request_write", "*.request_write_data", "*.response_read_data", "*.response_error"]
+reason = "address, direction and write data are held in pclk registers while the request is up; read data and error are held in core registers until the acknowledge"
