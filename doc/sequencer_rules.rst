@@ -188,7 +188,7 @@ the wrap (MaxCmdSN = ExpCmdSN − 1) is reached.
 
 In the cycle model the arbiter may issue, each cycle, a command at the
 sequential ExpCmdSN or one above it for either session, a MaxCmdSN write
-that opens the window, a control-word write of session 0, or nothing. The
+that opens the window or a control-word write for session 0, or nothing. The
 sequential reference decides every slot as it is issued, and D must reach
 the same decision and the same ExpCmdSN. Each SRAM returns the old word when
 it is read and written on one edge. The stall run lets
@@ -204,25 +204,28 @@ The models leave out the following, which the testbench must cover.
 * Lane framing, digests and the lane FIFOs, the core reset sweep of the
   session table, and the drop path for a drained entry that does not match.
 * The drain queue at four entries. The models reach two (one per session).
-* Commands of session 1 in the cycle model are never parked by a
-  configuration change, and the cycle model checks the full-rate credit loop
-  only with ``dma_command_ready`` high.
+* Configuration slots of session 1 in the cycle model.
+* The 8-entry credit loop with a random ``dma_command_ready``. The full-rate
+  run holds it high, and the stall run has two credits. Two credits are too
+  few for the look-ahead hazard of section 2.3 (a chain longer than the slot
+  range), which went unseen until the full-rate run was made, so both runs
+  are kept.
 
 5 Results
 =========
 
-The following table gives the results of the ``make model`` run recorded
-here, on four threads. The whole run took 6 minutes 55 seconds, compilation
-included.
+The following table gives the results of the ``make model model-faults``
+run recorded here, on four threads. The two targets took 9 minutes 42
+seconds together, compilation included.
 
 .. table:: Model results
 
    ==============================  ==========  ==============  ========  =========
    Model                           States      Rules fired     Seconds   Result
    ==============================  ==========  ==============  ========  =========
-   Message model                   5,096,668   47,199,584      224       No error
-   Cycle model                     9,608,816   67,261,712      139       No error
-   Cycle model, stalls             1,724,376   24,141,264      37        No error
+   Message model                   5,096,668   47,199,584      228       No error
+   Cycle model                     9,608,816   67,261,712      157       No error
+   Cycle model, stalls             1,724,376   24,141,264      41        No error
    ==============================  ==========  ==============  ========  =========
 
 6 Wrong rules
@@ -232,8 +235,7 @@ Each property was seen to fail on a deliberately wrong rule. The edits are
 kept in ``model/faults.tsv`` and are applied to copies by
 ``make model-faults``, which fails if a property misses its fault. The
 following table lists them with the property that failed in the recorded
-run, which took 1 minute 50 seconds. The first nine change the message
-model, the rest the cycle model.
+run. The first nine change the message model, the rest the cycle model.
 
 .. table:: Wrong rules
 
