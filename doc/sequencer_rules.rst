@@ -7,12 +7,15 @@ Guthrie-PDU Command Sequencer Ordering Rules
 
 The command sequencer decides every command descriptor against its
 session's CmdSN window, parks early commands in the parked store and drains
-them when the gap fills. Its rules were model-checked in Murphi before the
-RTL was written. Two models are kept in ``model/``. The message model
+them when the gap fills. Its rules are model-checked in Murphi. The models
+and the RTL were written side by side: the RTL's drain and forwarding logic
+follows an early draft of the cycle model, and the schedule that the final
+models settled (section 3) was compared with the RTL's and found the same.
+Two models are kept in ``model/``. The message model
 (``sequencer_messages.m``) checks the rules one message at a time, with any
 interleaving of lanes, drains and firmware. The cycle model
-(``sequencer_pipeline.m``) checks the pipeline of the architecture
-specification (section 3.3) edge by edge against a sequential reference kept
+(``sequencer_pipeline.m``) checks the pipeline of Guthrie-PDU
+Specification (section 3.3) edge by edge against a sequential reference kept
 inside the model. ``make model`` builds both with rumur and runs them, and
 ``make model-faults`` runs each wrong rule of section 6 and requires its
 property to fail. Neither target is part of CI.

@@ -354,9 +354,28 @@ enabled. Each clock domain has its own reset synchronizer (``reset_sync``).
 3.6 Sequencer ordering rules
 ----------------------------
 
-This section summarizes Command Sequencer Ordering Rules once that document
-has been issued, including the edges of the park write and the drain read and
-what the Murphi models leave out.
+The ordering rules of the sequencer are set out, with the Murphi models that
+check them, in Guthrie-PDU Command Sequencer Ordering Rules. Its main points
+are the following, with t the edge at which a slot is registered at A.
+
+* The session SRAMs sample the tag at t+1, and a drain slot reads the parked
+  store on the same edge. Data is registered at t+2 (R), the decision at t+3
+  (D), and write-back, valid-map update and park write happen at t+4 (W).
+* A park write at t+4 and a drain read at t+1 of a later slot can never meet,
+  because a drain issues only while the slots at A, S and R hold no command
+  or configuration slot of any session. Waiting for the chain's own session
+  alone let another session's park meet the drain in the model.
+* Drained commands take their task index at D like direct ones, so no stage
+  is added. Reading drains at W would have moved the task index two edges
+  past D and needed ten credits.
+* An accept whose new ExpCmdSN slot is valid queues a drain trigger (four
+  entries). While a trigger waits, the arbiter issues no lane or
+  configuration slot, and drains then run at one per cycle.
+* The credit loop is 8 cycles, so 8 credits and 8 FIFO entries sustain one
+  command per cycle, and 7 do not.
+* The message model runs CmdSN modulo 8 and the cycle model modulo 4 with two
+  slots per session, to keep each run under five minutes. They leave out the
+  statistics word, configuration reads, the task unit and the reset sweep.
 
 4 Memories
 ==========
