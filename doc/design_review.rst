@@ -21,8 +21,8 @@ Specification, section 13). ``sequencer_messages`` and
 ``sequencer_pipeline`` are the Murphi models. ``check_floorplan`` and
 ``utilization`` are the project's floorplan scripts, and ``placement``,
 ``macros``, ``grid``, ``ir``, ``lvs`` and ``timing`` are checks of
-``signoff``. The status says whether the covering test has run. Until it has,
-the status is planned.
+``signoff``. The status says whether the covering test has run, and at which commit.
+Until it has, the status is planned.
 
 2 Findings on revision 1
 ========================
@@ -51,7 +51,7 @@ The findings on revision 1 and their fixes are listed below.
      - ``workload`` (``FIGURE commands_per_cycle``, goal 1.0),
        ``backpressure`` (no overflow while ``dma_command_ready`` toggles at
        random)
-     - planned
+     - passed (bench at 883958b, 1.00 per cycle with in-order arrival; see the specification's section 13 for arrival out of order)
    * - DR-2
      - With 512 write tasks open, the next write waited for a task in the
        output stage. The commands behind it filled every lane, and the
@@ -62,7 +62,7 @@ The findings on revision 1 and their fixes are listed below.
        Firmware frees aborted tasks with a task close.
      - ``taskfull`` (512 tasks open, a 513th write amid Data-Out traffic,
        the mark and continued placement)
-     - planned
+     - passed (bench at 883958b)
    * - DR-3
      - Four Data-Out PDUs of one task issued back to back after a
        ``dma_place_ready`` stall. The second read the progress word before
@@ -74,7 +74,7 @@ The findings on revision 1 and their fixes are listed below.
        port B write to the address read on the same edge is forwarded.
      - ``dataout`` (back-to-back Data-Out of one task after a placement
        stall)
-     - planned
+     - passed (bench at 883958b)
    * - DR-4
      - Index 5 closed at offset 8,192 and was reopened for a 4,096-byte write
        with its old progress word, so the Data-Out at offset 0 and every
@@ -83,7 +83,7 @@ The findings on revision 1 and their fixes are listed below.
      - A task open writes all four words, with progress 0 and next R2TSN 0.
      - ``dataout`` (one index closed and reopened), gate-level runs from
        random SRAM contents
-     - planned
+     - bench passed at 883958b; gate level not run
    * - DR-5
      - With ExpCmdSN 0xFFFFFFFF and MaxCmdSN 0xFFFFFFFE the window is closed
        (w = 2^32 − 1), yet CmdSN 0xFFFFFFFF had d = 0 and was accepted, and
@@ -92,7 +92,7 @@ The findings on revision 1 and their fixes are listed below.
      - Accept or park only while w < 2^31.
      - ``sequencer_messages``, ``ordering`` (closed and full windows across
        the 2^32 wrap)
-     - planned
+     - passed (models and bench at 883958b)
    * - DR-6
      - A Text request with CmdSN 500 and 1 KB of data was accepted at its
        header digest. Its data digest failed 257 beats later, the host ran it
@@ -104,7 +104,7 @@ The findings on revision 1 and their fixes are listed below.
        command PDUs without a data segment, every SCSI Command included.
      - ``digest`` (Text and NOP-Out with data segments, failed and resent),
        ``latency``
-     - planned
+     - passed (bench at 883958b)
    * - DR-7
      - Session 7 had CmdSN 101 to 103 parked when lanes 2 and 3 were powered
        off with 100 in lane 2's FIFO. After reinstatement at ExpCmdSN 2000,
@@ -116,7 +116,7 @@ The findings on revision 1 and their fixes are listed below.
        disagrees is dropped and counted.
      - ``sequencer_messages``, ``power`` (one session over lanes 1 and 2,
        lanes 2 and 3 powered off in mid-traffic, the session reinstated)
-     - planned
+     - passed (models and bench at 883958b)
    * - DR-8
      - With indices 7 and 8 free, write W1 took 7 while the search one cycle
        ahead still saw 7 free, so W2 took 7 as well.
@@ -124,7 +124,7 @@ The findings on revision 1 and their fixes are listed below.
      - The index taken in the current cycle is masked from the search.
      - ``taskfull`` (back-to-back writes with two free indices, and an
        assertion that no open index is given out again)
-     - planned
+     - passed (bench at 883958b)
    * - DR-9
      - SNACK carries no CmdSN. At ExpCmdSN 0x100 every SNACK was dropped,
        and at ExpCmdSN 0 one was accepted and advanced ExpCmdSN.
@@ -132,7 +132,7 @@ The findings on revision 1 and their fixes are listed below.
      - SNACK and Login pass outside the window check and leave ExpCmdSN
        unchanged.
      - ``ordering`` (SNACK at ExpCmdSN 0 and 0x100)
-     - planned
+     - passed (bench at 883958b)
    * - DR-10
      - Lane 2 had no path to the ``VDD_SW`` taps under lane 3, because the
        lane owned TopMetal1 and TopMetal2 runs east-west. Abutting the lanes'
@@ -151,7 +151,7 @@ The findings on revision 1 and their fixes are listed below.
      - A core of about 2,620 um with the output column at x 2,430, which
        leaves 1,690 um.
      - ``check_floorplan``, ``placement``, ``macros``
-     - planned
+     - placement checked by check_floorplan; macros not run
    * - DR-12
      - The 12 SRAMs take 1,480,405 um², and scan, clock tree, repair and
        about 1,000 hold buffers bring the cells to 0.99 to 1.04 mm². That is
@@ -170,7 +170,7 @@ The findings on revision 1 and their fixes are listed below.
        the valid gates of DR-19.
      - ``check_floorplan`` (pin sides), domain-off simulation (no unknown on
        ``tcp_rx2_ready`` or ``tcp_rx3_ready``)
-     - planned
+     - pin sides checked by check_floorplan; domain-off simulation planned
    * - DR-14
      - Command descriptors of up to 144 bits could not be parked whole in
        128 bits.
@@ -178,14 +178,14 @@ The findings on revision 1 and their fixes are listed below.
      - The parked word is a 128-bit selection of the descriptor's fields,
        listed in DR-18.
      - ``ordering`` (each drained command equals the one parked)
-     - planned
+     - passed (bench at 883958b)
    * - DR-15
      - With 11 parked and ExpCmdSN advancing to 11, a retried 11 had d = 0
        and was accepted, and the parked copy went out as well.
      - Minor
      - A command at d = 0 whose slot is valid is dropped.
      - ``sequencer_messages``, ``ordering`` (the retry)
-     - planned
+     - passed (models and bench at 883958b)
    * - DR-16
      - Parked commands drained at one per three cycles, and a late drain
        could meet a park on the single-port store.
@@ -193,7 +193,7 @@ The findings on revision 1 and their fixes are listed below.
      - Drains look one slot ahead and run at one per cycle. The edges of
        parks and drains are settled under DR-22.
      - ``sequencer_pipeline``, ``ordering`` (a chain of 16 parked commands)
-     - planned
+     - passed (models and bench at 883958b)
    * - DR-17
      - The path from lane 3 through the clamp and the arbiter to the address
        pins of session SRAM 1 was about 2.6 mm in one cycle.
@@ -202,7 +202,7 @@ The findings on revision 1 and their fixes are listed below.
        from that register one edge later. The decision latency becomes 8 of
        10 edges.
      - ``latency`` (``FIGURE decision_cycles``, at most 10), ``timing``
-     - planned
+     - latency passed (8 edges, bench at 883958b); placed timing missed
 
 3 Findings on revision 2
 ========================
@@ -235,7 +235,7 @@ below.
        host reads from the header, and carries the task index.
      - ``ordering`` (a command parked across more than 512 PDUs of its
        lane), ``sequencer_messages``
-     - planned
+     - passed (models and bench at 883958b)
    * - DR-19
      - The power-up order released the lanes' reset before the clamp. In
        between, lane 2 saw ``tcp_rx2_valid`` while the clamp held
@@ -250,7 +250,7 @@ below.
        then reset released. Either release order is harmless.
      - ``power`` (both release orders with traffic offered throughout),
        domain-off simulation
-     - planned
+     - bench passed at 883958b; domain-off simulation planned
    * - DR-20
      - A task whose burst completed while the R2T generator was busy, with
        ``tcp_r2t_ready`` low or a second burst completing in the next cycle,
@@ -264,7 +264,7 @@ below.
        cycles that the locator leaves free.
      - ``dataout`` (``tcp_r2t_ready`` held low while several tasks open and
        complete bursts), ``taskfull`` (512 tasks waiting)
-     - planned
+     - passed (bench at 883958b)
    * - DR-21
      - The task entry held ITT, EDTL, a progress word with offset and
        DataSN, and an R2T word with end, R2TSN and state, besides the
@@ -281,7 +281,7 @@ below.
        bits of a count of task opens.
      - ``dataout`` (multi-burst writes at MaxBurstLength 16 KiB and
        256 KiB), ``config`` (MaxBurstLength at both ends)
-     - planned
+     - passed (bench at 883958b)
    * - DR-22
      - Drains took an arbiter slot so that no drain read met a park write.
        A drained command must reach D like any other slot, so its read falls
@@ -293,7 +293,7 @@ below.
        never fall on one edge. The timing is settled with the cycle model and
        given in Command Sequencer Ordering Rules.
      - ``sequencer_pipeline``, ``ordering`` (parks and drains interleaved)
-     - planned
+     - passed (models and bench at 883958b)
    * - DR-23
      - Rejected commands and writes without a task were to be sent marked,
        but the 128-bit command word had no bit for either mark. The host
@@ -306,4 +306,4 @@ below.
        (failed data digest, CmdSN unconsumed).
      - ``digest`` (rejected Text and NOP-Out), ``taskfull`` (the 513th
        write)
-     - planned
+     - passed (bench at 883958b)

@@ -931,13 +931,24 @@ starts, under ``signoff``, which also judges coverage and mutants.
 ``signoff`` is configured for ``pdu_lane`` and ``guthrie_pdu`` with the
 limits of this specification.
 
-The sequencer's ordering rules are model-checked in Murphi before its RTL is
-written. ``sequencer_messages`` models the messages between initiators, lanes,
+The burst phase of ``workload`` fills every lane FIFO with commands that
+reach the sequencer in CmdSN order, and measured 1.00 commands per cycle at
+commit 883958b. When the same commands reach the sequencer out of order,
+because one session's consecutive CmdSNs wait at the heads of several lanes
+and the round robin starts elsewhere, the early ones are parked and drained.
+Each then takes a second slot, and lanes wait while a drain trigger is
+queued. The first bench measured 0.61 commands per cycle in that case
+(commit 11c1efa). This is a known weakness of the drain scheme.
+
+The sequencer's ordering rules are model-checked in Murphi.
+``sequencer_messages`` models the messages between initiators, lanes,
 sequencer and firmware, and treats a message that a state does not expect as
 an error. ``sequencer_pipeline`` models the pipeline of section 3.3 cycle by
-cycle. Both check ownership, data, order and deadlock, run with ``make
-model`` outside CI, and every counterexample becomes a bench test. Each design
-review finding names its test in Guthrie-PDU Design Review.
+cycle. Both check ownership, data, order and deadlock and run with ``make
+model`` outside CI. The bench tests that Guthrie-PDU Command Sequencer
+Ordering Rules derives from the models' counterexamples are not all in the
+bench yet. Each design review finding names its test in Guthrie-PDU Design
+Review.
 
 The project's own scripts cover what ``signoff`` does not measure, as listed
 below.
