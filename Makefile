@@ -36,3 +36,15 @@ ci: bench mutants ci-flow
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the README and run records
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+
+pictures: $(TOP_DIR)/detail_place.odb $(LANE_DIR)/detail_place.odb
+	QT_QPA_PLATFORM=offscreen DATABASE=$(TOP_DIR)/detail_place.odb PICTURE=$(CURDIR)/runs/guthrie_pdu_placed.png \
+	    openroad -exit scripts/layout_picture.tcl > build/pictures.log 2>&1
+	QT_QPA_PLATFORM=offscreen DATABASE=$(LANE_DIR)/detail_place.odb PICTURE=$(CURDIR)/runs/pdu_lane_placed.png \
+	    openroad -exit scripts/layout_picture.tcl >> build/pictures.log 2>&1
