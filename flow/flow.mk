@@ -1,0 +1,176 @@
+# ============================================================================
+# flow.mk
+# Implementation stages of the lane and the top level
+# ============================================================================
+
+# Each stage keeps a stamp with the hash of everything it reads. The stamp is
+# rewritten only when that hash changes, so a stage is redone when the
+# content of its inputs changes and never for a date alone.
+
+FLOW_MK        := $(lastword $(MAKEFILE_LIST))
+FLOW_NUM_CORES ?= 4
+LANE_DIR       ?= build/pdu_lane
+TOP_DIR        ?= build/guthrie_pdu
+SIGNOFF        ?= signoff
+ORFS_MAKE       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_NUM_CORES)
+FLOW_COMMON     = flow/load.tcl flow/tracks.tcl
+
+LANE_RTL    = rtl/pdu_lane.v $(wildcard rtl/lane_*.v) rtl/clock_gate.v
+LANE_INPUTS = flow/pdu_lane/config.mk constraints/pdu_lane.sdc $(FLOW_COMMON)
+LANE_RUN    = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/pdu_lane/config.mk \
+              WORK_HOME=$(abspath $(LANE_DIR))/orfs LEVEL_DIR=$(abspath $(LANE_DIR))
+LANE_VIEWS  = $(LANE_DIR)/views/pdu_lane.lef $(LANE_DIR)/views/pdu_lane_slow.lib \
+              $(LANE_DIR)/views/pdu_lane_fast.lib $(LANE_DIR)/views/pdu_lane_typ.lib
+
+TOP_RTL     = $(wildcard rtl/*.v)
+TOP_INPUTS  = flow/guthrie_pdu/config.mk constraints/guthrie_pdu.sdc $(FLOW_COMMON) $(LANE_VIEWS)
+TOP_RUN     = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/guthrie_pdu/config.mk \
+              WORK_HOME=$(abspath $(TOP_DIR))/orfs LEVEL_DIR=$(abspath $(TOP_DIR)) \
+              LANE_VIEWS=$(abspath $(LANE_DIR))/views
+
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,STAMP,INPUTS): rewrite STAMP only when the inputs' hash moves
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call stage,RUN,DIR,NAME,SCRIPT,INPUTS): one openroad stage writing DIR/NAME.odb
+define stage
+$(call stamp,$(2)/$(3).stamp,$(4) $(5))
+$(2)/$(3).odb: $(2)/$(3).stamp
+	$$($(1)) RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=$(3) run > $(2)/$(3).log 2>&1 \
+	    || { tail -20 $(2)/$(3).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(LANE_DIR)/synth.stamp,$(LANE_RTL) $(LANE_INPUTS)))
+$(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
+	$(LANE_RUN) do-yosys-canonicalize do-yosys > $(LANE_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(LANE_DIR)/synth.log; exit 1; }
+	cp $(LANE_DIR)/orfs/results/ihp-sg13g2/pdu_lane/base/1_2_yosys.v $@
+	cp $(LANE_DIR)/orfs/reports/ihp-sg13g2/pdu_lane/base/synth_stat.txt $(LANE_DIR)/synth_stat.txt
+
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),floorplan,flow/pdu_lane/floorplan.tcl,$(LANE_DIR)/synth.v $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),scan,flow/scan.tcl,$(LANE_DIR)/floorplan.odb $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),pdn,flow/pdu_lane/pdn.tcl,$(LANE_DIR)/scan.odb $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),global_place,flow/place.tcl,$(LANE_DIR)/pdn.odb flow/scan_chains.tcl $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_place,flow/detail.tcl,$(LANE_DIR)/global_place.odb $(LANE_INPUTS)))
+
+# One session a corner, so each view has its own corner's delays
+$(eval $(call stamp,$(LANE_DIR)/views.stamp,$(LANE_DIR)/detail_place.odb flow/pdu_lane/abstract.tcl $(LANE_INPUTS)))
+$(LANE_VIEWS) &: $(LANE_DIR)/views.stamp
+	for corner in slow fast typ; do \
+	    $(LANE_RUN) VIEW_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/pdu_lane/abstract.tcl \
+	        RUN_LOG_NAME_STEM=abstract_$$corner run > $(LANE_DIR)/abstract_$$corner.log 2>&1 \
+	        || { tail -20 $(LANE_DIR)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+$(eval $(call stamp,$(TOP_DIR)/synth.stamp,$(TOP_RTL) $(TOP_INPUTS)))
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	$(TOP_RUN) do-yosys-canonicalize do-yosys > $(TOP_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+	cp $(TOP_DIR)/orfs/results/ihp-sg13g2/guthrie_pdu/base/1_2_yosys.v $@
+	cp $(TOP_DIR)/orfs/reports/ihp-sg13g2/guthrie_pdu/base/synth_stat.txt $(TOP_DIR)/synth_stat.txt
+
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),floorplan,flow/guthrie_pdu/floorplan.tcl,$(TOP_DIR)/synth.v $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),scan,flow/scan.tcl,$(TOP_DIR)/floorplan.odb $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),pdn,flow/guthrie_pdu/pdn.tcl,$(TOP_DIR)/scan.odb $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),global_place,flow/place.tcl,$(TOP_DIR)/pdn.odb flow/scan_chains.tcl $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),detail_place,flow/detail.tcl,$(TOP_DIR)/global_place.odb $(TOP_INPUTS)))
+
+# ----------------------------------------------------------------------------
+# Placed timing and checks
+# ----------------------------------------------------------------------------
+
+# $(call timing,RUN,DIR,MODES): worst slack per mode at the slow corner
+define timing
+$(call stamp,$(2)/timing.stamp,$(2)/detail_place.odb flow/timing.tcl)
+$(2)/timing.txt: $(2)/timing.stamp
+	rm -f $$@.new
+	for mode in $(3); do \
+	    $$($(1)) SIGNOFF_MODE=$$$$mode RUN_SCRIPT=$(CURDIR)/flow/timing.tcl \
+	        RUN_LOG_NAME_STEM=timing_$$$$mode run > $(2)/timing_$$$$mode.log 2>&1 \
+	        || { tail -20 $(2)/timing_$$$$mode.log; exit 1; }; \
+	    grep '^timing ' $(2)/timing_$$$$mode.log >> $$@.new; \
+	done
+	mv $$@.new $$@
+	cat $$@
+endef
+
+$(eval $(call timing,LANE_RUN,$(LANE_DIR),func shift))
+$(eval $(call timing,TOP_RUN,$(TOP_DIR),func sw_off shift))
+
+# $(call check,TARGET,RUN,DIR,MODES): unconstrained endpoints, unmatched
+# constraints, illegal macros and unconnected supplies after global placement
+define check
+$(1): $(3)/global_place.odb
+	for mode in $(4); do \
+	    $$($(2)) SIGNOFF_MODE=$$$$mode CHECK_INPUT=$(abspath $(3))/global_place.odb \
+	        RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$$$mode run \
+	        > $(3)/check_placed_$$$$mode.log 2>&1 || { tail -30 $(3)/check_placed_$$$$mode.log; exit 1; }; \
+	    grep '^check' $(3)/check_placed_$$$$mode.log; \
+	done
+endef
+
+$(eval $(call check,lane-check,LANE_RUN,$(LANE_DIR),func shift))
+$(eval $(call check,top-check,TOP_RUN,$(TOP_DIR),func sw_off shift))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-detail lane-timing lane-abstract
+.PHONY: top-synth top-floorplan top-scan top-pdn top-place top-detail top-timing
+.PHONY: lane-check top-check check-floorplan lane-early top-early ci-flow flow
+
+lane-synth:     $(LANE_DIR)/synth.v
+lane-floorplan: $(LANE_DIR)/floorplan.odb
+lane-scan:      $(LANE_DIR)/scan.odb
+lane-pdn:       $(LANE_DIR)/pdn.odb
+lane-place:     $(LANE_DIR)/global_place.odb
+lane-detail:    $(LANE_DIR)/detail_place.odb
+lane-timing:    $(LANE_DIR)/timing.txt
+lane-abstract:  $(LANE_VIEWS)
+
+top-synth:      $(TOP_DIR)/synth.v
+top-floorplan:  $(TOP_DIR)/floorplan.odb
+top-scan:       $(TOP_DIR)/scan.odb
+top-pdn:        $(TOP_DIR)/pdn.odb
+top-place:      $(TOP_DIR)/global_place.odb
+top-detail:     $(TOP_DIR)/detail_place.odb
+top-timing:     $(TOP_DIR)/timing.txt
+
+# The floorplan and scan targets, on the global placement (CI) or the
+# detailed one
+CHECK_STAGE ?= global_place
+check-floorplan: $(TOP_DIR)/$(CHECK_STAGE).odb $(LANE_DIR)/detail_place.odb
+	$(TOP_RUN) CHECK_INPUT=$(abspath $(TOP_DIR))/$(CHECK_STAGE).odb LANE_DB=$(abspath $(LANE_DIR))/detail_place.odb \
+	    RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(CHECK_STAGE) run \
+	    > $(TOP_DIR)/check_floorplan_$(CHECK_STAGE).log 2>&1 \
+	    || { grep '^check' $(TOP_DIR)/check_floorplan_$(CHECK_STAGE).log; exit 1; }
+	grep '^check' $(TOP_DIR)/check_floorplan_$(CHECK_STAGE).log
+
+lane-early: $(LANE_DIR)/global_place.odb
+	$(SIGNOFF) run signoff/pdu_lane.toml --early $(LANE_DIR)/global_place.odb
+
+top-early: $(TOP_DIR)/global_place.odb
+	$(SIGNOFF) run signoff/guthrie_pdu.toml --early $(TOP_DIR)/global_place.odb
+
+# CI: the lane to its views, the top through global placement, then the
+# checks and both levels' early sign-off
+ci-flow: lane-check top-check check-floorplan lane-early top-early
+
+flow: lane-timing lane-abstract top-timing
+	$(MAKE) -f $(FLOW_MK) check-floorplan CHECK_STAGE=detail_place

@@ -1,0 +1,15 @@
+# ============================================================================
+# tracks.tcl
+# Routing tracks and layers on the cells' grid
+# ============================================================================
+
+# The platform's tracks miss the cells' grid, so every signal layer gets the
+# site width across and the Metal1 pitch up
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3

@@ -1,0 +1,13 @@
+run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
+2026-12-22-lane-first-place,detail_place,0.084,0.000,0.087,0.62,,106072
+2026-12-22-lane-views,abstract,,,,,,
+2026-12-22-top-supply-grid,pdn,,,,,,
+2026-12-22-top-clamp-strip,global_place,,,,,,
+2026-12-22-top-read-registers,detail_place,-1.509,-44.563,-0.243,446.7,,2486541
+2026-12-22-top-routability,global_place,,,,51,,
+2026-12-22-top-units-place,detail_place,-6.749,-11422.771,-0.343,,,3175516
+2026-12-22-top-fanout-buffers,detail_place,-6.693,-10463.069,,,,3197679
+2026-12-22-bench-integration,bench,,,,,,
+2026-12-22-cell-count,synthesis,,,,,,
+2026-12-22-mutants,mutants,,,,,,
+2026-12-22-top-integrated-place,detail_place,-5.593,-10577.887,-0.224,,,3184726
