@@ -56,10 +56,12 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fa
 export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
                               $(LANE_VIEWS)/pdu_lane_typ.lib
 
-# Floorplan: the plan's core of 2,620 x 1,750 um in whole sites and rows,
-# with a 30.24 um margin for the supply taps
-export CORE_SITES  = 5458
-export CORE_ROWS   = 463
+# Floorplan: a trial core of 2,700 x 1,800 um (3:2) in whole sites and rows,
+# with a 30.24 um margin for the supply taps. The plan's 2,620 x 1,750 um
+# reached 58% after placement repair, against the 56% target, so the core
+# was enlarged by 6% until the outline is fixed at RTL freeze.
+export CORE_SITES  = 5625
+export CORE_ROWS   = 476
 export CORE_MARGIN_SITES = 63
 export CORE_MARGIN_ROWS  = 8
 
