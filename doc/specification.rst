@@ -231,16 +231,23 @@ The SRAMs do not resolve a read and a write of one address on one edge. A
 slot reads at e+1 while the write-backs of the three slots ahead of it land
 at e+1 or later. Stage D therefore compares its session tag with the results
 of those slots (ages 1 to 3, the oldest being the write sampled on the edge
-of its own read) and takes the newest match. Back-to-back commands of one
-session decide at one per cycle, which is the forwarding within one cycle
-that the window check needs. The valid map, the free map and
-configuration writes of session words are forwarded in the same way, and a
-configuration operation meets the commands around it in arbiter order.
+of its own read) and takes the newest match. Ages 2 and 3 are resolved one
+edge early, at R, into a single forwarded record, so stage D chooses among
+three sources only: age 1, the forwarded record and the SRAM word. The window
+test and the command's slot are computed for all three at once and the
+registered match selects the result, which keeps the late select out of the
+arithmetic. Back-to-back commands of one session decide at one per cycle,
+which is the forwarding within one cycle that the window check needs. The
+valid map and configuration writes of session words are forwarded in the
+same way, and a configuration operation meets the commands around it in
+arbiter order.
 
 A SCSI Command with the W bit set and an EDTL above 0 that is sent, at once
 or from the parked store, takes a task index at D from a 512-bit free map in
-flops. The next free index is searched one cycle ahead with the index taken
-in the current cycle masked out, and no index is given out twice. The
+flops. The first two free indices wait in registers, and a take at D only
+shifts them. The search refills them one cycle behind, with the index it
+refilled last masked until it leaves the map, so no index is given out
+twice. The
 sequencer sends ``task_open`` with the index, the generation (the low 4 bits
 of its count of task opens), ITT, EDTL, session and lane, and puts the index
 in the command word. A write that finds no free index is sent at once with
