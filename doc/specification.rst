@@ -618,10 +618,26 @@ about 1,000 delay cells are expected at the top after placement.
 5.6 Placed timing
 -----------------
 
-Placed timing at both corners is entered in this section, with the run that
-gave it, after the first full placement. Before routing it must be within
-about 5% of the period at the slow corner, with scan flops, clock gates, 5%
-derate and 250 ps of uncertainty included.
+Before routing, placed timing must be within about 5% of the period at the
+slow corner (worst slack no worse than -0.40 ns), with scan flops, clock
+gates, 5% derate and 250 ps of uncertainty included. The placements so far
+are listed below, with ideal clocks and placement parasitics. The top level
+misses the goal, and the lane meets it.
+
+.. table:: Placed worst setup slack at the slow corner (ns)
+
+   ================================  =========  ==========  =========  ==========
+   Run and commit                    ``func``   ``sw_off``  ``shift``  TNS func
+   ================================  =========  ==========  =========  ==========
+   ``pdu_lane``, 0e3ceee             +0.090     n/a         +25.09     0
+   ``guthrie_pdu``, first placement  -5.593     -5.593      +0.972     -10,578
+   ``guthrie_pdu``, 0e3ceee          -10.921    -10.921     +1.240     -2,169
+   ================================  =========  ==========  =========  ==========
+
+The second top-level placement follows the pipelining of the task unit, the
+sequencer, the arbiter and the command FIFO. Most failing paths were cured,
+but the free map's refill, a 512-bit search run a cycle behind the take, is
+now the worst path and has to be split over two stages.
 
 6 Size
 ======

@@ -1,5 +1,6 @@
 run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-22-lane-first-place,detail_place,0.084,0.000,0.087,0.62,,106072
+2026-12-22-lane-first-place (depth 2),detail_place,0.090,0.000,0.087,,,79937
 2026-12-22-lane-views,abstract,,,,,,
 2026-12-22-top-supply-grid,pdn,,,,,,
 2026-12-22-top-clamp-strip,global_place,,,,,,
@@ -10,4 +11,7 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-22-bench-integration,bench,,,,,,
 2026-12-22-cell-count,synthesis,,,,,,
 2026-12-22-mutants,mutants,,,,,,
-2026-12-22-top-integrated-place,detail_place,-5.593,-10577.887,-0.224,,,3184726
+2026-12-22-top-integrated-place,detail_place,-5.593,-10577.887,-0.224,341,,3184726
+2026-12-22-top-integrated-place (second run),detail_place,-8.599,-3434.589,-0.232,,,3266553
+2026-12-22-ci-flow,global_place,,,,,,
+2026-12-22-top-pipelined-place,detail_place,-10.921,-2169.286,-0.225,,,3265189
