@@ -7,7 +7,6 @@
 # rewritten only when that hash changes, so a stage is redone when the
 # content of its inputs changes and never for a date alone.
 
-FLOW_MK        := $(lastword $(MAKEFILE_LIST))
 FLOW_NUM_CORES ?= 4
 LANE_DIR       ?= build/pdu_lane
 TOP_DIR        ?= build/guthrie_pdu
@@ -133,7 +132,7 @@ $(eval $(call check,top-check,TOP_RUN,$(TOP_DIR),func sw_off shift))
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-detail lane-timing lane-abstract
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-detail top-timing
-.PHONY: lane-check top-check check-floorplan lane-early top-early ci-flow flow
+.PHONY: lane-check top-check check-floorplan check-floorplan-detail lane-early top-early ci-flow flow
 
 lane-synth:     $(LANE_DIR)/synth.v
 lane-floorplan: $(LANE_DIR)/floorplan.odb
@@ -152,15 +151,19 @@ top-place:      $(TOP_DIR)/global_place.odb
 top-detail:     $(TOP_DIR)/detail_place.odb
 top-timing:     $(TOP_DIR)/timing.txt
 
-# The floorplan and scan targets, on the global placement (CI) or the
-# detailed one
-CHECK_STAGE ?= global_place
-check-floorplan: $(TOP_DIR)/$(CHECK_STAGE).odb $(LANE_DIR)/detail_place.odb
-	$(TOP_RUN) CHECK_INPUT=$(abspath $(TOP_DIR))/$(CHECK_STAGE).odb LANE_DB=$(abspath $(LANE_DIR))/detail_place.odb \
-	    RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(CHECK_STAGE) run \
-	    > $(TOP_DIR)/check_floorplan_$(CHECK_STAGE).log 2>&1 \
-	    || { grep '^check' $(TOP_DIR)/check_floorplan_$(CHECK_STAGE).log; exit 1; }
-	grep '^check' $(TOP_DIR)/check_floorplan_$(CHECK_STAGE).log
+# $(call floorplan_check,TARGET,STAGE): the floorplan and scan targets, on the
+# global placement (CI) or the detailed one
+define floorplan_check
+$(1): $(TOP_DIR)/$(2).odb $(LANE_DIR)/detail_place.odb
+	$$(TOP_RUN) CHECK_INPUT=$(abspath $(TOP_DIR))/$(2).odb LANE_DB=$(abspath $(LANE_DIR))/detail_place.odb \
+	    RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$(2) run \
+	    > $(TOP_DIR)/check_floorplan_$(2).log 2>&1 \
+	    || { grep '^check' $(TOP_DIR)/check_floorplan_$(2).log; exit 1; }
+	grep '^check' $(TOP_DIR)/check_floorplan_$(2).log
+endef
+
+$(eval $(call floorplan_check,check-floorplan,global_place))
+$(eval $(call floorplan_check,check-floorplan-detail,detail_place))
 
 lane-early: $(LANE_DIR)/global_place.odb
 	$(SIGNOFF) run signoff/pdu_lane.toml --early $(LANE_DIR)/global_place.odb
@@ -172,5 +175,4 @@ top-early: $(TOP_DIR)/global_place.odb
 # checks and both levels' early sign-off
 ci-flow: lane-check top-check check-floorplan lane-early top-early
 
-flow: lane-timing lane-abstract top-timing
-	$(MAKE) -f $(FLOW_MK) check-floorplan CHECK_STAGE=detail_place
+flow: lane-timing lane-abstract top-timing check-floorplan-detail

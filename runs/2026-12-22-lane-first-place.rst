@@ -31,5 +31,12 @@ func           +0.084      0.000       +0.087
 shift          +25.084     0.000       +0.087
 =============  ==========  ==========  ==========
 
+At the descriptor FIFO depth of 2 that the RTL now uses, the same flow
+gave 2,775 cells and 849 flops (four chains of 212 and 213), 79,937 um2
+placed (39% of the core), +0.090 ns in ``func`` and +25.090 ns in
+``shift``. The worst path then runs from ``header_digest_enable`` (5.0 ns
+budget) through 13 gates to ``u_framer.words_left[12]``. The outline stays
+as the lane column sets it.
+
 Not checked here: clock tree, routing and extracted timing. Hold is read
 with ideal clocks at the fast corner and says little before the tree.

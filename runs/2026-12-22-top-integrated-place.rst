@@ -78,6 +78,51 @@ reaches the lanes 8.19 ns into the cycle, where the lane's budget expects it
 at 5.0 ns. The asynchronous group (reset recovery) meets with 1.345 ns and
 the APB crossings with 0.972 ns.
 
-Not checked here: clock tree, routing, extracted parasitics and hold after
-the tree. The lane's timing enters through its placement-stage views, which
+A global route of the detailed placement (15 minutes) used 41% of the
+Metal2 to Metal5 resources, 60% on Metal3, and left an overflow of 341,
+at most 12 on any tile::
+
+    Metal3          540847        325076           60.10%            12 /  1 / 159
+    Total          1967368        811211           41.23%            23 / 10 / 341
+
+A second run, on the RTL as it stood half an hour later, placed 7,431 scan
+flops (chains of 524 and 525), and its cells took more room::
+
+    check utilization 0.599 (top cells 948331, SRAMs 1480405, 4 lanes of 79937 um2)
+
+The following table compares the two runs.
+
+A third run took the pipelined sequencer, arbiter, command FIFO and task
+unit, on the trial core of 2,700 x 1,799.28 um (5,625 sites by 476 rows).
+The lane gap grew to 120.96 um and each street to 225.83 um. The
+following table compares the three runs.
+
+=========================================  ================  ================  ================
+Figure                                     First run         Second run        Third run
+=========================================  ================  ================  ================
+Core (um)                                  2,619.84 x 1,750  2,619.84 x 1,750  2,700 x 1,799.28
+Synthesized instances (buffers and ties)   about 46,000      54,339 (11,620)   54,898 (11,939)
+Scan flops                                 7,286             7,431             7,436
+Utilization, flat                          0.582             0.599             0.565
+func WNS / TNS (ns)                        -5.59 / -10,578   -8.60 / -3,435    -10.92 / -2,169
+sw_off WNS (ns)                            -5.59             -8.60             -10.92
+shift WNS (ns)                             +0.97             +2.67             +1.24
+Hold, fast corner, ideal clocks (ns)       -0.224            -0.232            -0.225
+=========================================  ================  ================  ================
+
+In the second run the worst path starts and ends in the free map's own
+registers (``u_sequencer.u_free_map`` release and fill slots, lines 95 to 102
+of its source, 38 levels, 15.97 ns), followed by
+``u_sequencer.r_older_hit`` to ``u_drain_engine.queue_count[2]`` (24 levels,
+15.81 ns) and ``u_sequencer.r_drain`` to ``u_free_map.next_index[0]`` (35
+levels, 15.14 ns).
+
+In the third run the free map's search sets the worst path again, now with
+the 512-bit mask decode in series (44 levels, 18.30 ns, -10.92 ns), and
+``u_sequencer.tables_ready`` reaches 34 stage A registers of the arbiter
+1.3 mm away through 11 levels (10.05 ns, -2.74 ns). The utilization misses
+56% by half a point on the enlarged core.
+
+Not checked here: detailed routing, clock tree, extracted parasitics and
+hold after the tree. The lane's timing enters through its placement-stage views, which
 are estimates.
