@@ -92,23 +92,17 @@ flops (chains of 524 and 525), and its cells took more room::
 
 The following table compares the two runs.
 
-A third run took the pipelined sequencer, arbiter, command FIFO and task
-unit, on the trial core of 2,700 x 1,799.28 um (5,625 sites by 476 rows).
-The lane gap grew to 120.96 um and each street to 225.83 um. The
-following table compares the three runs.
-
-=========================================  ================  ================  ================
-Figure                                     First run         Second run        Third run
-=========================================  ================  ================  ================
-Core (um)                                  2,619.84 x 1,750  2,619.84 x 1,750  2,700 x 1,799.28
-Synthesized instances (buffers and ties)   about 46,000      54,339 (11,620)   54,898 (11,939)
-Scan flops                                 7,286             7,431             7,436
-Utilization, flat                          0.582             0.599             0.565
-func WNS / TNS (ns)                        -5.59 / -10,578   -8.60 / -3,435    -10.92 / -2,169
-sw_off WNS (ns)                            -5.59             -8.60             -10.92
-shift WNS (ns)                             +0.97             +2.67             +1.24
-Hold, fast corner, ideal clocks (ns)       -0.224            -0.232            -0.225
-=========================================  ================  ================  ================
+=========================================  ================  ================
+Figure                                     First run         Second run
+=========================================  ================  ================
+Synthesized instances (buffers and ties)   about 46,000      54,339 (11,620)
+Scan flops                                 7,286             7,431
+Utilization, flat                          0.582             0.599
+func WNS / TNS (ns)                        -5.59 / -10,578   -8.60 / -3,435
+sw_off WNS (ns)                            -5.59             -8.60
+shift WNS (ns)                             +0.97             +2.67
+Hold, fast corner, ideal clocks (ns)       -0.224            -0.232
+=========================================  ================  ================
 
 In the second run the worst path starts and ends in the free map's own
 registers (``u_sequencer.u_free_map`` release and fill slots, lines 95 to 102
@@ -117,12 +111,6 @@ of its source, 38 levels, 15.97 ns), followed by
 15.81 ns) and ``u_sequencer.r_drain`` to ``u_free_map.next_index[0]`` (35
 levels, 15.14 ns).
 
-In the third run the free map's search sets the worst path again, now with
-the 512-bit mask decode in series (44 levels, 18.30 ns, -10.92 ns), and
-``u_sequencer.tables_ready`` reaches 34 stage A registers of the arbiter
-1.3 mm away through 11 levels (10.05 ns, -2.74 ns). The utilization misses
-56% by half a point on the enlarged core.
-
 Not checked here: detailed routing, clock tree, extracted parasitics and
-hold after the tree. The lane's timing enters through its placement-stage views, which
-are estimates.
+hold after the tree. The lane's timing enters through its placement-stage
+views, which are estimates.

@@ -13,6 +13,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-22-mutants,mutants,,,,,,
 2026-12-22-top-integrated-place,detail_place,-5.593,-10577.887,-0.224,341,,3184726
 2026-12-22-top-integrated-place (second run),detail_place,-8.599,-3434.589,-0.232,,,3266553
-2026-12-22-top-integrated-place (third run),detail_place,-10.921,-2169.286,-0.225,,,3265189
 2026-12-22-ci-flow,global_place,,,,,,
 2026-12-22-top-pipelined-place,detail_place,-10.921,-2169.286,-0.225,,,3265189

@@ -78,7 +78,13 @@ Open:
   be forced open during reset before gatesim can pass.
 - Size: the design is about 6,000 cells over the planned 32,000 with the
   parameter at its smallest, and the top level's flow synthesis gives about
-  36,200 logic cells against the limit file's 24,000 (1.5 times is allowed).
+  36,200 logic cells (about 43,000 on the pipelined RTL) against the limit
+  file's 24,000, of which 1.5 times is allowed.
+- The lane's power grid uses Metal4 straps as well as Metal5, where the
+  requirements put the grid on Metal5, TopMetal1 and TopMetal2 only; pdngen
+  leaves 128 vias out where a Metal5 strap only touches an SRAM pin's edge.
+- `[files]` in the sign-off configurations name the final database and GDS,
+  which no stage writes yet, so a whole `signoff run` fails until routing.
 - Clock trees, routing, GDS, sign-off in every mode, IR drop, the UPF, the
   domain-off, scan-shift and four-state simulations, flat timing and coverage
   are not done.
