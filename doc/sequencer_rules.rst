@@ -140,8 +140,19 @@ the look-ahead is exact only behind it.
 The session words are forwarded to D from the D register (age 1) and two
 copies of it (ages 2 and 3) by session tag, and the newest match wins. Age 3
 is the write sampled on the edge of the slot's own SRAM read, which returns
-the old value. The valid map is a flop array written at W and read at D, so
-the writes of ages 2 and 3 have landed, and only the D register is forwarded.
+the old value. The valid map is a flop array written at W. A look-up at D
+(the SRAM word's slots) sees the writes of ages 2 and 3 landed and forwards
+only the D register. A look-up at R (the slots of ages 2 and 3 and a drain's
+slot) forwards the D register, which then holds age 2, and its result gets
+the D register forwarded once more at D, which then holds age 1. Both give
+the bit that a look-up at D would give.
+
+The drain engine keeps the head's valid bit in a register. Every cycle it
+looks up whichever slot becomes the head at the next edge (the same head,
+the next slot of the chain or the next trigger's slot) and forwards the D
+register, and at use it forwards the D register once more. The bit is the
+one that the look-up of section 2.3 gives, so the drain slots and their
+edges are those of the models.
 
 The first drain of a chain is registered at A one edge after the trigger's
 D edge when the three slots behind the triggering command hold no command,

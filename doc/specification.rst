@@ -121,19 +121,24 @@ not change the throughput.
 Every output of lanes 2 and 3 passes an AND clamp in the always-on domain,
 which holds valid, ready and every data bit at 0. The same clamp gates
 ``tcp_rx2_valid`` and ``tcp_rx3_valid`` into the lanes, and a lane takes a
-beat only when the port shows the transfer. The clamp is driven from a
-register that samples ``pm_clamp_enable`` and is set by a core reset. It
-therefore acts one edge after the pin changes, and the switched lanes stay
-clamped until the power manager has been sampled once. The output clamps sit
-behind the lanes' output registers and add one gate to the arbiter's input
-path.
+beat only when the port shows the transfer. Each switched lane's clamps are
+driven from a register of their own, placed beside them, that samples
+``pm_clamp_enable`` and is set by a core reset. The clamps therefore act one
+edge after the pin changes, and the switched lanes stay clamped until the
+power manager has been sampled once. The register of lane 2 is the one that
+the lane status register reads. The output clamps sit behind the lanes'
+output registers and add one gate to the arbiter's input path.
 
 The arbiter issues at most one slot per cycle, registered as stage A of the
 pipeline. Drains come first, then configuration operations, then the lanes in
 round robin. A lane is skipped while the unit that its head needs cannot
 accept it. A command needs a credit for the output FIFO (section 5.3), and a
-data descriptor needs ``data_ready`` from the task unit. The arbiter issues
-no slot until the reset sweep (section 3.3) has finished. The slot bus
+data descriptor needs ``data_ready`` from the task unit. Each lane's grant is
+formed from the eligible lanes ahead of it in the current turn, so the
+``desc_ready`` into a lane stays a few gates deep. The arbiter issues no slot
+until the reset sweep (section 3.3) has finished. It registers the sweep's
+end once more beside its slot registers, so the first slot comes one edge
+after the sequencer's sweep ends. The slot bus
 carries the fields below to the sequencer and the task unit.
 
 .. table:: Slot bus
@@ -233,26 +238,47 @@ at e+1 or later. Stage D therefore compares its session tag with the results
 of those slots (ages 1 to 3, the oldest being the write sampled on the edge
 of its own read) and takes the newest match. Ages 2 and 3 are resolved one
 edge early, at R, into a single forwarded record, so stage D chooses among
-three sources only: age 1, the forwarded record and the SRAM word. The window
-test and the command's slot are computed for all three at once and the
+three sources only: age 1, the forwarded record and the SRAM word. The
+forwarded record's window test and the valid-map look-ups of its command
+slot and following slot are made at R as well, and so is the look-up of a
+drain's slot. Stage D then applies only the update in its own register (age
+1) to those bits. At D the window test is computed for age 1 and for the SRAM
+word, and the SRAM word's two slots are looked up, all at once. The
 registered match selects the result, which keeps the late select out of the
-arithmetic. Back-to-back commands of one session decide at one per cycle,
+arithmetic and the look-ups.
+
+A control word changes only by a configuration write, so age 1 gives a
+command's slot only when age 1 is a control-word write of the same session.
+That write clears the whole range it names, so the command's slot is then
+taken as clear. Back-to-back commands of one session decide at one per cycle,
 which is the forwarding within one cycle that the window check needs. The
 valid map and configuration writes of session words are forwarded in the
 same way, and a configuration operation meets the commands around it in
 arbiter order.
 
 A SCSI Command with the W bit set and an EDTL above 0 that is sent, at once
-or from the parked store, takes a task index at D from a 512-bit free map in
-flops. The first two free indices wait in registers, and a take at D only
-shifts them. The search refills them one cycle behind, with the index it
-refilled last masked until it leaves the map, so no index is given out
-twice. The
-sequencer sends ``task_open`` with the index, the generation (the low 4 bits
-of its count of task opens), ITT, EDTL, session and lane, and puts the index
-in the command word. A write that finds no free index is sent at once with
-the mark, and the command path never waits for a task. ``task_release``
-returns an index to the free map.
+or from the parked store, takes a task index at D from a pair of spare
+indices held in the sequencer. The pair is refilled from a 512-bit free map
+in flops by a registered pull, one index per cycle, whenever fewer than two
+would be held after the edge. The free map therefore sees only a register and
+never the decision. The map is kept as sixteen words of 32 indices. Each
+word holds its lowest free index in a candidate register, and the index
+leaves the word when it is loaded, which keeps any index from being given
+out twice. The first group with a candidate gives the next index and
+reloads its candidate from its word on the same edge. Every group can
+therefore give one index per cycle, and no search spans the whole map. The
+free map holds its offered index and one more in registers, and a pull only
+shifts them. The sequencer sends ``task_open`` with the index,
+the generation (the low 4 bits of the free map's count of indices given out,
+which follows the order of task opens), ITT, EDTL, session and lane, and puts
+the index in the command word. A write that finds the spare pair empty is
+sent at once with the mark, and the command path never waits for a task.
+``task_release`` returns an index to the free map, and it reaches the spare
+pair a few cycles later when the pair is not full. A returned index is
+registered and joins its word after the search. The free map's
+``free_valid`` is therefore low in a cycle only if every free index was
+returned by a ``task_release_valid`` pulse in one of the three cycles before
+it.
 
 Bit 5 of the command word's opcode field is the mark (Guthrie-PDU Interface,
 section 3.1). Initiator opcodes have it clear. On a SCSI write command it
@@ -320,6 +346,13 @@ clears the pending bit. A lane gives at most one Data-Out PDU per 13 cycles,
 so data slots take at most 4 in 13 cycles of port A and the generator is
 never starved.
 
+The generator searches the pending map one group of 32 tasks per cycle. The
+flags of the group under its pointer and of the next group are registered,
+and the search runs on them a cycle later, so a flag write reaches the search
+three edges late. The generator therefore checks the task closes of those
+three cycles before it reads a task, and after each R2T or abort it waits one
+cycle for the flags of its new group.
+
 Port A is read at a fixed stage of every data slot and of every configuration
 read of tables 8 to 11, and the R2T generator reads in the cycles left free.
 Port B takes every write: task opens, the locator's progress and R2T-word
@@ -328,6 +361,33 @@ port B is kept and forwarded to every read of its address, and the locator
 forwards its own pending writes by task index over ages 1 to 3. A port B
 write to the address that port A reads on the same edge is forwarded to the
 reader.
+
+The locator's stages are listed below, with t the edge at which the arbiter
+registers the slot at A. The compares against the table words are
+registered at Decide, so the decision itself only combines them with the
+results of the three slots ahead, which stand at Update and the two stages
+after it. The fourth slot ahead writes port B and the flag map on edge t+2,
+the edge of the read, and the table banks and the flag map forward that
+write.
+
+.. table:: Locator stages
+
+   ====  ==========  ===================================================================
+   Edge  Stage       Event
+   ====  ==========  ===================================================================
+   t     A           Slot registered by the arbiter
+   t+1   Fetch       Descriptor registered, task table and flag map addressed
+   t+2   Access      Task table read and flag group sampled
+   t+3   Check       Table words, flags and end offset registered
+   t+4   Decide      Compares against the table words registered
+   t+5   Update      Decision registered, ``task_release_valid`` and ``task_cfg_rvalid``
+                     (tables 8 to 11) high in the following cycle
+   t+6               Port B write and flag write sampled, placement request in the
+                     output FIFO's head register
+   ====  ==========  ===================================================================
+
+Reads of tables 4 and 5 pass the locator's stages and then read R2T SRAM 0
+or 1, and ``task_cfg_rvalid`` rises after edge t+9.
 
 Firmware closes aborted tasks, and the tasks of a failed connection, with a
 write to table 12. A close frees the index, clears the pending bit and lowers
