@@ -91,9 +91,12 @@ add_pdn_connect -grid switched -layers {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------------
 
 # The SRAMs' supply pins run upright on Metal4. Metal5 straps cross them and
-# are joined to the TopMetal1 straps above.
+# are joined to the TopMetal1 straps above. The offset of 14.5 um keeps every
+# strap clear of the pins' ends (at 38.8, 45.5, 47.0 and 53.4 um from the
+# macro's edge, or the height less these when mirrored), where a strap that
+# only touches a pin gets no via.
 define_pdn_grid -name srams -macro -cells {RM_IHPSG13_.*}
-add_pdn_stripe -grid srams -layer Metal5 -width 3.0 -pitch 20.0 -spacing 7.0 -offset 5.0 -nets {VDD VSS}
+add_pdn_stripe -grid srams -layer Metal5 -width 3.0 -pitch 20.0 -spacing 7.0 -offset 14.5 -nets {VDD VSS}
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
