@@ -13,6 +13,8 @@ all: bench
 
 include model/model.mk
 include flow/flow.mk
+include scripts/sim.mk
+include scripts/sta.mk
 
 # ----------------------------------------------------------------------------
 # Function

@@ -1,0 +1,134 @@
+# ============================================================================
+# flat.tcl
+# Both levels' netlists and parasitics in one sta session
+# ============================================================================
+
+set corners [dict keys $::env(STA_LIBERTY)]
+
+# ----------------------------------------------------------------------------
+# Libraries and netlists
+# ----------------------------------------------------------------------------
+
+dict for {corner libraries} $::env(STA_LIBERTY) {
+    foreach library $libraries {
+        read_liberty $library
+    }
+}
+
+read_verilog $::env(STA_LANE_NETLIST)
+read_verilog $::env(STA_TOP_NETLIST)
+link_design guthrie_pdu
+
+set lanes [get_cells -filter "ref_name == pdu_lane" *]
+if {[llength $lanes] != 4} {
+    error "flat: [llength $lanes] instances of pdu_lane in the top's netlist, not 4"
+}
+foreach lane $lanes {
+    if {![get_property $lane is_hierarchical]} {
+        error "flat: [get_full_name $lane] is not linked to the lane's netlist"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# A level has its tree once no register or SRAM clock pin hangs on a port's
+# own net. The SDC propagates the clocks only then.
+set clock_sinks {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_sinks [get_full_name $pin] 1
+}
+set srams [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+foreach sram $srams {
+    foreach pin [get_pins -quiet [get_full_name $sram]/*_CLK] {
+        dict set clock_sinks [get_full_name $pin] 1
+    }
+}
+
+set untreed {}
+foreach port [get_ports -quiet -filter "direction == input" *] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} {
+        continue
+    }
+    set direct 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        if {[dict exists $clock_sinks [get_full_name [$pins next]]]} {
+            incr direct
+        }
+    }
+    $pins finish
+    if {$direct > 0} {
+        lappend untreed [get_full_name $port] $direct
+    }
+}
+set ::clock_tree_built [expr {[llength $untreed] == 0}]
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The SDC goes ahead of the parasitics, because a port load set after a
+# SPEF is not timed until the SPEF is read again. With trees, the register
+# that the port budgets refer to is then picked without wire delays.
+source $::env(STA_SDC)
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# A SPEF from a flat layout may divide names with '|', because '/' can be
+# part of a flattened name there.
+proc read_parasitics {corner file args} {
+    if {![file exists $file]} {
+        error "flat: no parasitics $file"
+    }
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+    read_spef -name $corner {*}$args $file
+    sta::set_path_divider /
+}
+
+# Each corner's parasitics hold the top's SPEF and the lane's SPEF once
+# under every lane instance. A second read without -name would replace the
+# first, so the set is named and given to the scene afterwards.
+foreach corner $corners {
+    read_parasitics $corner [dict get $::env(STA_TOP_SPEF) $corner]
+    foreach lane $lanes {
+        read_parasitics $corner [dict get $::env(STA_LANE_SPEF) $corner] -path [get_full_name $lane]
+    }
+    define_scene $corner -liberty [dict get $::env(STA_LIBERTY) $corner] -spef $corner
+}
+
+# Every driver that has a load must be annotated at every corner. Unused
+# SRAM outputs and inputs drive no net and are left out.
+foreach corner $corners {
+    sta::redirect_string_begin
+    report_parasitic_annotation -name $corner -report_unannotated
+    set listing [sta::redirect_string_end]
+    set missing {}
+    foreach line [split $listing \n] {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_nets -quiet $name]
+        }
+        if {$pin eq ""} {
+            continue
+        }
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+            if {[[$connected next] is_load]} {
+                lappend missing $name
+                break
+            }
+        }
+        $connected finish
+    }
+    if {[llength $missing] > 0} {
+        error "flat: [llength $missing] driven nets have no parasitics at $corner, such as [lrange $missing 0 2]"
+    }
+}
