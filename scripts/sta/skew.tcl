@@ -44,7 +44,7 @@ foreach sram $srams {
 # ----------------------------------------------------------------------------
 
 # Each sink's latency is the mean of its early and late rising arrival, as
-# the sign-off helper measures it for the port budgets. Its path walk
+# the sign-off command measures it for the port budgets. Its path walk
 # needs the arrivals searched first.
 sta::worst_slack_cmd max
 set latency {}
