@@ -121,7 +121,9 @@ The findings on revision 1 and their fixes are listed below.
      - With indices 7 and 8 free, write W1 took 7 while the search one cycle
        ahead still saw 7 free, so W2 took 7 as well.
      - Serious
-     - The index taken in the current cycle is masked from the search.
+     - The index taken in the current cycle is masked from the search. Since
+       f2321b0 an index leaves its group's word when it is loaded into that
+       group's register, so no search can see it again.
      - ``taskfull`` (back-to-back writes with two free indices, and an
        assertion that no open index is given out again)
      - passed (bench at 883958b)

@@ -28,7 +28,9 @@ by interface, with the die edge that each group occupies.
 
 Scan chains 0 to 15 run through the lanes (lane L holds chains 4L to 4L+3),
 chains 16 to 29 through the core-clock logic of the top level, and chain 30
-through the ``pclk`` logic. Outside scan, ``scan_out`` is held low.
+through the ``pclk`` logic. Each ``scan_out`` bit is the last register of its
+chain, so it is defined only once a pattern has been shifted in, and it
+must not be read outside scan.
 
 .. table:: TCP receive streams (N = 0 to 3), west edge
 

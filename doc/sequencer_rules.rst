@@ -154,6 +154,12 @@ register, and at use it forwards the D register once more. The bit is the
 one that the look-up of section 2.3 gives, so the drain slots and their
 edges are those of the models.
 
+The next slot of the chain is held in a register beside the head and moves
+with it, so its look-up starts from a flop. A trigger's entry is written at
+its D edge, and the trigger itself is counted from a flag set on that edge.
+The count the engine uses adds the flag, so it equals the count after the D
+edge and the hold and the drain edges do not change.
+
 The first drain of a chain is registered at A one edge after the trigger's
 D edge when the three slots behind the triggering command hold no command,
 and four edges after it when they all do. The chain then drains one command

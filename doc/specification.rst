@@ -247,6 +247,14 @@ word, and the SRAM word's two slots are looked up, all at once. The
 registered match selects the result, which keeps the late select out of the
 arithmetic and the look-ups.
 
+The window test splits the distance at bit 9. The upper bits of d are zero
+when CmdSN's upper bits equal ExpCmdSN's, or exceed them by one under a
+borrow from the lower bits, and both compares use registers made at S and R.
+With d < 2^9 and the window open, d ≤ w holds exactly when MaxCmdSN − CmdSN
+is not negative, so no compare follows a subtraction. The advanced ExpCmdSN
+and both advanced statistics counts are formed for each source before the
+select, and the decision only chooses among finished words.
+
 A control word changes only by a configuration write, so age 1 gives a
 command's slot only when age 1 is a control-word write of the same session.
 That write clears the whole range it names, so the command's slot is then
@@ -1028,9 +1036,9 @@ The sequencer's ordering rules are model-checked in Murphi.
 sequencer and firmware, and treats a message that a state does not expect as
 an error. ``sequencer_pipeline`` models the pipeline of section 3.3 cycle by
 cycle. Both check ownership, data, order and deadlock and run with ``make
-model`` outside CI. The bench tests that Guthrie-PDU Command Sequencer
-Ordering Rules derives from the models' counterexamples are not all in the
-bench yet. Each design review finding names its test in Guthrie-PDU Design
+model`` outside CI. Every bench test that Guthrie-PDU Command Sequencer
+Ordering Rules derives from the models' counterexamples is in the bench
+(since f2321b0). Each design review finding names its test in Guthrie-PDU Design
 Review.
 
 The project's own scripts cover what ``signoff`` does not measure, as listed

@@ -21,6 +21,15 @@ LANE_RUN    = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/pdu_lane/config.mk \
 LANE_VIEWS  = $(LANE_DIR)/views/pdu_lane.lef $(LANE_DIR)/views/pdu_lane_slow.lib \
               $(LANE_DIR)/views/pdu_lane_fast.lib $(LANE_DIR)/views/pdu_lane_typ.lib
 
+LANE_FINAL  = $(LANE_DIR)/final.odb $(LANE_DIR)/final.v $(LANE_DIR)/final.gds \
+              $(LANE_DIR)/parasitics/slow.spef $(LANE_DIR)/parasitics/fast.spef \
+              $(LANE_DIR)/parasitics/typ.spef
+
+# The views come from the routed lane when the goals include the full flow
+# or the lane's sign-off, and from the placed lane otherwise (CI)
+LANE_ROUTED_GOALS = flow lane-final lane-signoff
+LANE_VIEW_STAGE  ?= $(if $(filter $(LANE_ROUTED_GOALS),$(MAKECMDGOALS)),final,detail_place)
+
 TOP_RTL     = $(wildcard rtl/*.v)
 TOP_INPUTS  = flow/guthrie_pdu/config.mk constraints/guthrie_pdu.sdc $(FLOW_COMMON) $(LANE_VIEWS)
 TOP_RUN     = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/guthrie_pdu/config.mk \
@@ -63,11 +72,27 @@ $(eval $(call stage,LANE_RUN,$(LANE_DIR),pdn,flow/pdu_lane/pdn.tcl,$(LANE_DIR)/s
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),global_place,flow/place.tcl,$(LANE_DIR)/pdn.odb flow/scan_chains.tcl $(LANE_INPUTS)))
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_place,flow/detail.tcl,$(LANE_DIR)/global_place.odb $(LANE_INPUTS)))
 
-# One session a corner, so each view has its own corner's delays
-$(eval $(call stamp,$(LANE_DIR)/views.stamp,$(LANE_DIR)/detail_place.odb flow/pdu_lane/abstract.tcl $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),cts,flow/cts.tcl,$(LANE_DIR)/detail_place.odb $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),global_route,flow/global_route.tcl,$(LANE_DIR)/cts.odb $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_route,flow/detail_route.tcl,$(LANE_DIR)/global_route.odb $(LANE_INPUTS)))
+
+# Final database, DEF, netlist and parasitics, then the GDS streamed from
+# the DEF by the flow's KLayout script
+$(eval $(call stamp,$(LANE_DIR)/final.stamp,$(LANE_DIR)/detail_route.odb flow/final.tcl $(LANE_INPUTS)))
+$(LANE_FINAL) &: $(LANE_DIR)/final.stamp
+	$(LANE_RUN) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=final run > $(LANE_DIR)/final.log 2>&1 \
+	    || { tail -20 $(LANE_DIR)/final.log; exit 1; }
+	grep '^routed ' $(LANE_DIR)/final.log
+	$(LANE_RUN) do-gds > $(LANE_DIR)/gds.log 2>&1 || { tail -20 $(LANE_DIR)/gds.log; exit 1; }
+	cp $(LANE_DIR)/orfs/results/ihp-sg13g2/pdu_lane/base/6_final.gds $(LANE_DIR)/final.gds
+
+# One session a corner, so each view has its own corner's delays. CI takes
+# the views from the placed lane, with a clock tree built in the session,
+# and make flow from the routed lane with its extracted parasitics.
+$(eval $(call stamp,$(LANE_DIR)/views.stamp,$(LANE_DIR)/$(LANE_VIEW_STAGE).odb flow/pdu_lane/abstract.tcl $(LANE_INPUTS)))
 $(LANE_VIEWS) &: $(LANE_DIR)/views.stamp
 	for corner in slow fast typ; do \
-	    $(LANE_RUN) VIEW_CORNER=$$corner RUN_SCRIPT=$(CURDIR)/flow/pdu_lane/abstract.tcl \
+	    $(LANE_RUN) VIEW_CORNER=$$corner VIEW_STAGE=$(LANE_VIEW_STAGE) RUN_SCRIPT=$(CURDIR)/flow/pdu_lane/abstract.tcl \
 	        RUN_LOG_NAME_STEM=abstract_$$corner run > $(LANE_DIR)/abstract_$$corner.log 2>&1 \
 	        || { tail -20 $(LANE_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -131,6 +156,7 @@ $(eval $(call check,top-check,TOP_RUN,$(TOP_DIR),func sw_off shift))
 # ----------------------------------------------------------------------------
 
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-detail lane-timing lane-abstract
+.PHONY: lane-cts lane-global-route lane-detail-route lane-final lane-signoff lane-picture
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-detail top-timing
 .PHONY: lane-check top-check check-floorplan check-floorplan-detail lane-early top-early ci-flow flow
 
@@ -142,6 +168,10 @@ lane-place:     $(LANE_DIR)/global_place.odb
 lane-detail:    $(LANE_DIR)/detail_place.odb
 lane-timing:    $(LANE_DIR)/timing.txt
 lane-abstract:  $(LANE_VIEWS)
+lane-cts:       $(LANE_DIR)/cts.odb
+lane-global-route: $(LANE_DIR)/global_route.odb
+lane-detail-route: $(LANE_DIR)/detail_route.odb
+lane-final:     $(LANE_FINAL) $(LANE_VIEWS)
 
 top-synth:      $(TOP_DIR)/synth.v
 top-floorplan:  $(TOP_DIR)/floorplan.odb
@@ -175,4 +205,15 @@ top-early: $(TOP_DIR)/global_place.odb
 # checks and both levels' early sign-off
 ci-flow: lane-check top-check check-floorplan lane-early top-early
 
-flow: lane-timing lane-abstract top-timing check-floorplan-detail
+flow: lane-timing lane-final top-timing check-floorplan-detail
+
+# The lane's whole sign-off run on its routed database, every check, mode
+# and corner
+LANE_SIGNOFF_DIR ?= build/pdu_lane_signoff
+
+lane-signoff: $(LANE_FINAL) $(LANE_VIEWS)
+	$(SIGNOFF) run signoff/pdu_lane.toml -j $(FLOW_NUM_CORES) --out $(LANE_SIGNOFF_DIR)
+
+lane-picture: $(LANE_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen DATABASE=$(LANE_DIR)/final.odb PICTURE=$(CURDIR)/runs/pdu_lane_routed.png PICTURE_WIDTH=300 \
+	    openroad -exit -threads $(FLOW_NUM_CORES) scripts/layout_picture.tcl > $(LANE_DIR)/picture.log 2>&1

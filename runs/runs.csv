@@ -15,3 +15,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-22-top-integrated-place (second run),detail_place,-8.599,-3434.589,-0.232,,,3266553
 2026-12-22-ci-flow,global_place,,,,,,
 2026-12-22-top-pipelined-place,detail_place,-10.921,-2169.286,-0.225,,,3265189
+2026-12-22-lane-route (clock tree),cts,0.000,0.000,0.046,,,88657
+2026-12-22-lane-route (global route),global_route,-0.046,-0.046,0.046,0,,89276
+2026-12-22-lane-route,final,0.166,0.000,0.047,0,0,89276

@@ -2,8 +2,8 @@
 # layout_picture.tcl
 # Small PNG of a placed or routed database
 # ============================================================================
-# openroad -exit, with DATABASE and PICTURE in the environment and
-# QT_QPA_PLATFORM=offscreen
+# openroad -exit, with DATABASE, PICTURE and optionally PICTURE_WIDTH (pixels)
+# in the environment and QT_QPA_PLATFORM=offscreen
 
 read_db $::env(DATABASE)
 
@@ -12,7 +12,8 @@ set die   [[ord::get_db_block] getDieArea]
 set scale [ord::dbu_to_microns 1]
 set area  [list [expr {[$die xMin] * $scale}] [expr {[$die yMin] * $scale}] \
                 [expr {[$die xMax] * $scale}] [expr {[$die yMax] * $scale}]]
-set resolution [expr {([$die xMax] - [$die xMin]) * $scale / 640.0}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 640}]
+set resolution [expr {([$die xMax] - [$die xMin]) * $scale / double($width)}]
 
 save_image -area $area -resolution $resolution \
     -display_option {Nets/Power false} \

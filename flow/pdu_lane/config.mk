@@ -48,5 +48,27 @@ export LANE_ROWS  = 111
 # Scan: four chains on clk, declared as ports
 export SCAN_CHAINS = clk {0 1 2 3}
 
+# Grid: upright Metal5 straps under the top's TopMetal1 straps, which run
+# every 60 um with VDD and VSS in turn. The lane's west edge lies 50.40 um
+# from the die's, so the first VDD strap is 9.60 um into the lane.
+export LANE_STRAP_WIDTH  = 4.0
+export LANE_STRAP_PITCH  = 60.0
+export LANE_STRAP_OFFSET = 9.6
+
 # Global placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree: leaf clusters within the kit's fanout limit of 8
+export CTS_ROOT_BUFFER      = sg13g2_buf_8
+export CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+# Timing repair after the tree and at global route
+export SETUP_SLACK_MARGIN    = 0.05
+export HOLD_SLACK_MARGIN     = 0.05
+export REPAIR_MAX_TRANSITION = 0.40
+
+# Fill: plain fillers, since decap cells break M1.b on this kit
+export FLOW_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,76 @@
+# ============================================================================
+# cts.tcl
+# Clock tree, timing repair and detailed placement
+# ============================================================================
+
+set stage_input $::env(LEVEL_DIR)/detail_place.odb
+source $::env(FLOW_DIR)/load.tcl
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most CTS_CLUSTER_SIZE sinks and the trunk is buffered every
+# CTS_BUF_DISTANCE um.
+clock_tree_synthesis \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -apply_ndr none
+repair_clock_nets
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival, which exists only now, so
+# the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+report_clock_skew
+report_wns -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+
+# The clock gates' enables meet the gate's early clock pin, so a slow slew
+# there costs twice, in the wire and in the gate's setup time. Design repair
+# holds every net to REPAIR_MAX_TRANSITION, which is tighter than Liberty's
+# limit, and leaves out sg13g2_buf_1 as detailed placement does.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_design_area
+report_clock_skew
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(LEVEL_DIR)/cts.odb

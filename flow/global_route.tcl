@@ -1,0 +1,64 @@
+# ============================================================================
+# global_route.tcl
+# Global route, timing repair on its parasitics and antenna repair
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input $::env(LEVEL_DIR)/cts.odb
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/tracks.tcl
+
+set level_dir $::env(LEVEL_DIR)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_iterations 50 \
+    -congestion_report_file $level_dir/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+puts "global route before repair"
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# New buffers are routed incrementally, so the guides of untouched nets
+# stay. Slews are held as after the tree.
+global_route -start_incremental
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/global_route_repair_congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+check_antennas -report_file $level_dir/global_route_antenna.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+puts "global route after repair"
+report_design_area
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $level_dir/global_route.odb
