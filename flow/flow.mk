@@ -27,12 +27,18 @@ LANE_FINAL  = $(LANE_DIR)/final.odb $(LANE_DIR)/final.v $(LANE_DIR)/final.gds \
 
 # The views come from the routed lane when the goals include the full flow
 # or the lane's sign-off, and from the placed lane otherwise (CI)
-LANE_ROUTED_GOALS = flow lane-final lane-signoff
+LANE_ROUTED_GOALS = flow lane-final lane-signoff signoff top-cts top-global-route \
+                    top-detail-route top-final top-picture
 LANE_VIEW_STAGE  ?= $(if $(filter $(LANE_ROUTED_GOALS),$(MAKECMDGOALS)),final,detail_place)
 
 TOP_RTL     = $(wildcard rtl/*.v)
 TOP_INPUTS  = flow/guthrie_pdu/config.mk constraints/guthrie_pdu.sdc $(FLOW_COMMON) $(LANE_VIEWS)
 TOP_RUN     = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/guthrie_pdu/config.mk \
+              WORK_HOME=$(abspath $(TOP_DIR))/orfs LEVEL_DIR=$(abspath $(TOP_DIR)) \
+              LANE_VIEWS=$(abspath $(LANE_DIR))/views
+# Detailed routing of the top level runs on more threads
+TOP_ROUTE_CORES ?= 8
+TOP_ROUTE_RUN = $(ORFS_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) DESIGN_CONFIG=$(CURDIR)/flow/guthrie_pdu/config.mk \
               WORK_HOME=$(abspath $(TOP_DIR))/orfs LEVEL_DIR=$(abspath $(TOP_DIR)) \
               LANE_VIEWS=$(abspath $(LANE_DIR))/views
 
@@ -113,6 +119,21 @@ $(eval $(call stage,TOP_RUN,$(TOP_DIR),scan,flow/scan.tcl,$(TOP_DIR)/floorplan.o
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),pdn,flow/guthrie_pdu/pdn.tcl,$(TOP_DIR)/scan.odb $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),global_place,flow/place.tcl,$(TOP_DIR)/pdn.odb flow/scan_chains.tcl $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),detail_place,flow/detail.tcl,$(TOP_DIR)/global_place.odb $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/detail_place.odb $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb $(TOP_INPUTS)))
+$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),detail_route,flow/detail_route.tcl,$(TOP_DIR)/global_route.odb $(TOP_INPUTS)))
+
+TOP_FINAL = $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
+            $(TOP_DIR)/parasitics/slow.spef $(TOP_DIR)/parasitics/fast.spef \
+            $(TOP_DIR)/parasitics/typ.spef
+
+$(eval $(call stamp,$(TOP_DIR)/final.stamp,$(TOP_DIR)/detail_route.odb flow/final.tcl $(TOP_INPUTS)))
+$(TOP_FINAL) &: $(TOP_DIR)/final.stamp
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=final run > $(TOP_DIR)/final.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/final.log; exit 1; }
+	grep '^routed ' $(TOP_DIR)/final.log
+	$(TOP_RUN) do-gds > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	cp $(TOP_DIR)/orfs/results/ihp-sg13g2/guthrie_pdu/base/6_final.gds $(TOP_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Placed timing and checks
@@ -158,6 +179,7 @@ $(eval $(call check,top-check,TOP_RUN,$(TOP_DIR),func sw_off shift))
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-detail lane-timing lane-abstract
 .PHONY: lane-cts lane-global-route lane-detail-route lane-final lane-signoff lane-picture
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-detail top-timing
+.PHONY: top-cts top-global-route top-detail-route top-final top-picture signoff
 .PHONY: lane-check top-check check-floorplan check-floorplan-detail lane-early top-early ci-flow flow
 
 lane-synth:     $(LANE_DIR)/synth.v
@@ -180,6 +202,10 @@ top-pdn:        $(TOP_DIR)/pdn.odb
 top-place:      $(TOP_DIR)/global_place.odb
 top-detail:     $(TOP_DIR)/detail_place.odb
 top-timing:     $(TOP_DIR)/timing.txt
+top-cts:        $(TOP_DIR)/cts.odb
+top-global-route: $(TOP_DIR)/global_route.odb
+top-detail-route: $(TOP_DIR)/detail_route.odb
+top-final:      $(TOP_FINAL)
 
 # $(call floorplan_check,TARGET,STAGE): the floorplan and scan targets, on the
 # global placement (CI) or the detailed one
@@ -205,7 +231,23 @@ top-early: $(TOP_DIR)/global_place.odb
 # checks and both levels' early sign-off
 ci-flow: lane-check top-check check-floorplan lane-early top-early
 
-flow: lane-timing lane-final top-timing check-floorplan-detail
+flow: lane-timing lane-final top-timing check-floorplan-detail top-final
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks on the final netlists. Its misses are the
+# closure work, so every part runs and the target fails at the end.
+TOP_SIGNOFF_DIR ?= build/signoff/guthrie_pdu
+
+signoff: lane-final top-final
+	status=0; \
+	$(SIGNOFF) run signoff/pdu_lane.toml -j $(FLOW_NUM_CORES) --out $(LANE_SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run signoff/guthrie_pdu.toml -j $(FLOW_NUM_CORES) --out $(TOP_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k sim sta \
+	    SIM_LANE_DB=$(LANE_DIR)/final.odb SIM_TOP_DB=$(TOP_DIR)/final.odb \
+	    STA_LANE_FILES=$(LANE_SIGNOFF_DIR) STA_TOP_FILES=$(TOP_SIGNOFF_DIR) \
+	    STA_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) STA_TOP_SIGNOFF=$(TOP_SIGNOFF_DIR) \
+	    STA_LANE_DATABASE=$(LANE_DIR)/final.odb STA_TOP_DATABASE=$(TOP_DIR)/final.odb || status=1; \
+	exit $$status
 
 # The lane's whole sign-off run on its routed database, every check, mode
 # and corner
@@ -213,6 +255,10 @@ LANE_SIGNOFF_DIR ?= build/pdu_lane_signoff
 
 lane-signoff: $(LANE_FINAL) $(LANE_VIEWS)
 	$(SIGNOFF) run signoff/pdu_lane.toml -j $(FLOW_NUM_CORES) --out $(LANE_SIGNOFF_DIR)
+
+top-picture: $(TOP_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen DATABASE=$(TOP_DIR)/final.odb PICTURE=$(CURDIR)/runs/guthrie_pdu_routed.png PICTURE_WIDTH=400 \
+	    openroad -exit -threads $(FLOW_NUM_CORES) scripts/layout_picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
 lane-picture: $(LANE_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen DATABASE=$(LANE_DIR)/final.odb PICTURE=$(CURDIR)/runs/pdu_lane_routed.png PICTURE_WIDTH=300 \
