@@ -70,3 +70,20 @@ export SCAN_CHAINS = clk {16 17 18 19 20 21 22 23 24 25 26 27 28 29} pclk {30}
 
 # Global placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree: leaf clusters within the kit's fanout limit of 8. The trunk
+# crosses 2.7 mm, so it is buffered every 250 um with the larger buffers; at
+# 100 um the top's trunk took about 20 buffers in series.
+export CTS_ROOT_BUFFER      = sg13g2_buf_16
+export CTS_BUFFERS          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 250
+
+# Timing repair after the tree and at global route
+export SETUP_SLACK_MARGIN    = 0.05
+export HOLD_SLACK_MARGIN     = 0.05
+export REPAIR_MAX_TRANSITION = 0.40
+
+# Fill: plain fillers, since decap cells break M1.b on this kit
+export FLOW_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
