@@ -27,7 +27,7 @@ bench:
 
 mutants:
 	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --only mutants -j 6 --out build/signoff/mutants_$$level || exit 1; \
+	    $(SIGNOFF) run signoff/$$level.toml --only mutants,coverage -j 6 --out build/signoff/mutants_$$level || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------

@@ -7,87 +7,92 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Placed top level (first placement of the integrated top, 2,620 x 1,750 um core): lanes in the west column, the three SRAM sandwiches, logic in the streets and columns](runs/guthrie_pdu_placed.png)
+![Placed top level on the trial 2,700 x 1,800 um core: lanes in the west column, the three SRAM sandwiches, logic in the streets and columns](runs/guthrie_pdu_placed.png)
 
-The design is not signed off. The RTL, testbench, models, constraints and the
-flow through placement exist for both levels; placed timing of the top level
-misses the period by several nanoseconds, and nothing is routed yet.
+The design is not signed off. The lane partition is routed to GDS and its
+whole sign-off run passes. The top level is placed and has a first clock
+tree, but its placed timing still misses the period by about 3 ns, so it
+has not been routed in detail, and the RTL is not frozen.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, on the commit
 given there. Placed figures are at the slow corner (1.08 V, 125 C) with 5%
-derate and 250 ps of setup uncertainty, ideal clocks and placement
-parasitics.
+derate, 250 ps of setup uncertainty, ideal clocks and placement parasitics.
+Figures of the lane's sign-off run are with extracted parasitics.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Commands per cycle, burst in CmdSN order | at least 1.0 | 1.00 | bench `workload`, 883958b |
+| Commands per cycle, burst in CmdSN order | at least 1.0 | 1.00 | bench `workload`, 2f4ada3 |
 | Commands per cycle, burst arriving out of order | none set | 0.61 | bench `workload` (first form), 11c1efa |
-| Decision latency | at most 10 edges | 8 | bench `latency`, 883958b |
-| Bench runs passing | 10 of 10 | 10 of 10 | `make bench`, 0e3ceee |
-| Mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | `make mutants`, 0e3ceee |
-| Mutants caught, lane (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | `make mutants`, 0e3ceee |
+| Decision latency | at most 10 edges | 8 | bench `latency`, 2f4ada3 |
+| Bench runs passing | 10 of 10 | 10 of 10 | `make bench`, 2f4ada3 |
+| Mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 19 | `make mutants`, 2f4ada3 |
+| Mutants caught, lane (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | lane sign-off run, afea8db |
+| Coverage, top (lines / branches) | 90% / 90% | 99.6% / 98.8% | `make mutants`, 2f4ada3 |
+| Cells, top level (flow synthesis, no buffers or ties) | at most 36,000 (1.5 x 24,000) | 42,850 | `signoff --only size`, 2f4ada3 |
 | Cells, all levels (Yosys, no buffers or ties) | 32,000 planned | 38,082 | `scripts/count_cells.sh 2`, a2c51e4 |
 | `DESC_FIFO_DEPTH` | 2 to 8 | 2 | chosen from the count above |
-| Lane placed setup slack, `func` | 0 ns (-0.40 ns before routing) | +0.090 | `make flow`, 0e3ceee |
-| Top placed setup slack, `func` | 0 ns (-0.40 ns before routing) | -10.92 (TNS -2,169) | `make flow`, 0e3ceee |
-| Top placed setup slack, `shift` | 0 ns | +1.24 | `make flow`, 0e3ceee |
-| Utilization at placement (trial core 2,700 x 1,800 um) | 56% | 56.0% at global placement (CI), 56.5% after detailed placement | `make ci` and `make flow`, 0e3ceee |
-| Murphi models | no error | 5.1 M and 9.6 M states, no error; 19 of 19 wrong rules caught | `make model`, 08f6df8 |
-| Static IR drop per rail | 24 mV (2%) | not run | |
-| Sign-off in every mode | SIGNOFF PASS | not run | |
+| Lane sign-off (every check, both modes, three corners) | SIGNOFF PASS | SIGNOFF PASS | `make lane-signoff`, afea8db |
+| Lane setup slack, `func`, slow / typical / fast | 0 ns | +0.166 / +1.159 / +1.429 | lane sign-off run, afea8db |
+| Lane hold slack, `func`, slow / typical / fast | 0 ns | +0.190 / +0.108 / +0.047 | lane sign-off run, afea8db |
+| Lane DRC / LVS | 0 / 0 | 0 / 0 | lane sign-off run, afea8db |
+| Lane static IR drop, VDD / VSS | 0.5% share | 0.039% / 0.049% | lane sign-off run, afea8db |
+| Top placed setup slack, `func` | -0.40 ns before routing | -3.259 (TNS -658) | placement of 2f4ada3 |
+| Top placed setup slack, `shift` | 0 ns | +0.546 | placement of 2f4ada3 |
+| Top hold slack at placement, fast corner | 0 ns after repair | -0.247 | placement of 2f4ada3 |
+| Top setup slack after the clock tree, `func` | 0 ns | -4.249 (TNS -951) | clock tree of f2321b0 |
+| Top utilization (cells and macros over the core) | 56% | 56.5% placed, 76% after the tree | placement of 0e3ceee, tree of f2321b0 |
+| Top static IR drop per rail | 1.1% share | not run | |
+| Top sign-off in every mode | SIGNOFF PASS | not run (no routed database) | |
 
 ## Closed and open
 
 Closed:
 - RTL of every unit at full size, with all 12 SRAMs, clock gates and
-  synchronizers behind wrappers.
+  synchronizers behind wrappers. Clock gates open while their domain is in
+  reset, so registers behind them take reset from any start.
 - The self-checking testbench with its reference model, ten runs, every
-  design review finding covered by a named run, and every surviving mutant of
-  the top level answered by a test.
-- Murphi models of the sequencer's ordering rules, with the schedule they
-  settled in Guthrie-PDU Command Sequencer Ordering Rules.
-- Constraints for `func`, `sw_off` and `shift` at both levels, the lane
-  partition placed with its views, and the top level placed on the designed
-  floorplan with scan chains stitched.
+  design review finding and every counterexample of the sequencer models
+  covered by a named test. Every surviving mutant but one is answered; the
+  one left (the locator's access-stage gate enable stuck at 1) changes no
+  output, because the stage behind it only loads when the gate already
+  opens, but the sign-off command's proof does not finish on it.
+- Murphi models of the sequencer's ordering rules.
+- The lane partition: Metal5-only grid under the top's TopMetal1 straps,
+  scan chains of 212 and 213 flops, clock tree, routing, GDS, views per
+  corner, and SIGNOFF PASS in both modes at all three corners.
+- The project's own checks (`make sim`, `make sta`): scan shift, four-state
+  reset and domain-off simulations, flat timing, utilization, clock skew and
+  IR sum, each seen to fail on a bad input. The simulations pass on the
+  placed netlists of 0e3ceee; the others fail there, as listed in
+  `signoff/pending`.
+- The UPF of both domains (`power/guthrie_pdu.upf`). OpenROAD's `read_upf`
+  reads its domains and isolation strategy; no tool here reads its supply
+  states and power state table.
 
-Open:
-- Placed timing of the top level. The sequencer's decision stage, the task
-  unit's locator and flag maps, the arbiter's credit loop and the command
-  FIFO's ready fan-out carried 9 to 13 ns of logic and wire on the first
-  placement (run record "Integrated top through placement"). The task unit
-  (41c19b6) and the sequencer, arbiter and command FIFO (1fdf27b) have since
-  been pipelined without moving the decision stage; the placed figures above
-  are from the run on 0e3ceee. Total negative slack fell from -10,578 to
-  -2,169 ns, but the free map's new refill loop (a 512-bit search a cycle
-  behind the take) is now the worst path at -10.9 ns and must be split.
+Open (each miss stands in `signoff/pending` with its figure):
+- Placed timing of the top. The sequencer's decision stage (session control
+  word into the D registers, -3.26 ns), the drain engine's paths into the
+  arbiter and the lanes (-2.4 ns), and the core reset's recovery (-0.91 ns,
+  one synchronizer driving about 7,000 reset pins) miss at placement.
+- The top's clock tree. The tree builder balances the clock gates, SRAMs and
+  lanes as one macro tree, so gates sit about 1.7 ns ahead of the registers
+  that drive their enables and the SRAMs about 1 ns behind theirs. Repair
+  then added 9,865 slew and 4,208 hold buffers, and utilization reached 76%.
+- Routing, GDS and sign-off of the top, which wait for the two items above.
+  The first pass stopped at global route with overflow.
+- RTL freeze and the outline. The freeze is not declared, because the top
+  has not been routed. From the first tree, the cell area after the tree and
+  repair is about 1,354,000 um2 at the top, with 357,000 um2 in the four
+  lanes and 1,480,405 um2 of SRAM macros. At 56% that asks for a core of
+  about 2,924 x 1,949 um (3:2), which the tree's excess buffers inflate.
+- Size: the top level's flow synthesis gives 42,850 logic cells against the
+  36,000 that the size check allows.
 - Throughput when one session's consecutive commands reach the sequencer out
-  of order: 0.61 commands per cycle, because parked commands drain through a
-  second slot and lanes wait while a drain trigger is queued.
-- Two mutants of the top level survive on the pipelined RTL and need better
-  tests: bit 17 of the R2T generator's registered EDTL stuck at 0, and the
-  sequencer's control-word write flag inverted in one of its uses.
-- Two of the fifteen bench tests that the sequencer models' counterexamples
-  call for are not in the bench: a control-word write one to three slots
-  behind a drain trigger cannot be placed from APB, and the drain chain across
-  a slot range is swept over delays without showing at the ports which slot
-  the write met.
-- Gate-level simulation from random starts: flops behind closed clock gates
-  miss their reset when a reset starts low, so every clock-gate enable must
-  be forced open during reset before gatesim can pass.
-- Size: the design is about 6,000 cells over the planned 32,000 with the
-  parameter at its smallest, and the top level's flow synthesis gives about
-  36,200 logic cells (about 43,000 on the pipelined RTL) against the limit
-  file's 24,000, of which 1.5 times is allowed.
-- The lane's power grid uses Metal4 straps as well as Metal5, where the
-  requirements put the grid on Metal5, TopMetal1 and TopMetal2 only; pdngen
-  leaves 128 vias out where a Metal5 strap only touches an SRAM pin's edge.
-- `[files]` in the sign-off configurations name the final database and GDS,
-  which no stage writes yet, so a whole `signoff run` fails until routing.
-- Clock trees, routing, GDS, sign-off in every mode, IR drop, the UPF, the
-  domain-off, scan-shift and four-state simulations, flat timing and coverage
-  are not done.
+  of order: 0.61 commands per cycle.
+- `scan_out` is the last register of each chain and is unknown until a
+  pattern is shifted in; the interface document says so.
 
 ## Layout of the repository
 
@@ -98,11 +103,12 @@ Open:
 | `model/` | Murphi models of the command sequencer's ordering rules |
 | `constraints/` | SDC by level, for the modes `func`, `sw_off` and `shift` |
 | `flow/` | Synthesis settings and the Tcl stages of both levels |
-| `scripts/` | Floorplan and placement checks, cell count, layout picture |
+| `scripts/` | Floorplan and placement checks, gate-level simulations, cross-level timing, utilization, skew and IR scripts, cell count, layout picture |
 | `signoff/` | Sign-off configuration and locked limits |
 | `designs/` | Design descriptions read by the sign-off command |
 | `doc/` | Specification, interface, ordering rules, design review, integration notes |
 | `runs/` | Table of runs, run records and layout pictures |
+| `power/` | UPF of the two power domains |
 
 ## Running
 
@@ -112,8 +118,8 @@ The test command, which continuous integration runs from a clean checkout:
 make ci
 ```
 
-It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, then the lane through placement and its views, the top level through
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks on both levels, then the lane through placement and its views, the top level through
 global placement with its constraint, endpoint, macro and supply checks, the
 floorplan and scan check, and the early sign-off run of each level. Other
 targets:
@@ -121,10 +127,14 @@ targets:
 | Target | What it does |
 |---|---|
 | `make bench` | Lock, design and bench checks of both levels |
-| `make mutants` | Mutant check of both levels |
+| `make mutants` | Mutant and coverage checks of both levels |
 | `make model` | Murphi model checks (needs `rumur`), outside CI |
 | `make model-faults` | Each wrong rule of the models must be caught |
-| `make flow` | Both levels through detailed placement, with timing and views |
+| `make flow` | The lane to GDS and views, the top through routing to GDS |
+| `make lane-signoff` | The lane's whole sign-off run on its routed database |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, then `sim` and `sta` on the final netlists (hours) |
+| `make sim` | Gate-level scan shift, four-state reset and domain-off simulations (Icarus) |
+| `make sta` | Flat timing, utilization, clock skew and insertion delay, and IR drop summed over both levels |
 | `make pictures` | The layout pictures in `runs/` |
 
 Every stage keeps a hash of its inputs and is redone only when their content
