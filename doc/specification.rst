@@ -253,7 +253,17 @@ borrow from the lower bits, and both compares use registers made at S and R.
 With d < 2^9 and the window open, d ≤ w holds exactly when MaxCmdSN − CmdSN
 is not negative, so no compare follows a subtraction. The advanced ExpCmdSN
 and both advanced statistics counts are formed for each source before the
-select, and the decision only chooses among finished words.
+select, and the decision only chooses among finished words. A configuration
+write is applied to the words before the decision, so the decision makes
+only the last select into the D register.
+
+The control SRAM keeps the range mask (the low k bits set) in bits 24 to 16
+beside the control word. It is decoded from SIZE when the word is written and
+travels with every forwarded copy, so the slot look-ups and the window test
+after the macro start with one 2-to-1 select per bit and no shifter. The
+zero word of the reset sweep gives k = 0 with an empty mask, which agree. A
+configuration read returns bits 15 to 0 only, so the register view does not
+change.
 
 A control word changes only by a configuration write, so age 1 gives a
 command's slot only when age 1 is a control-word write of the same session.
@@ -700,12 +710,18 @@ misses the goal, and the lane meets it.
    ``pdu_lane``, 0e3ceee             +0.090     n/a         +25.09     0
    ``guthrie_pdu``, first placement  -5.593     -5.593      +0.972     -10,578
    ``guthrie_pdu``, 0e3ceee          -10.921    -10.921     +1.240     -2,169
+   ``guthrie_pdu``, f2321b0          -2.929     -2.929      +0.950     -642
+   ``guthrie_pdu``, 2f4ada3          -3.259     -3.259      +0.546     -658
    ================================  =========  ==========  =========  ==========
 
-The second top-level placement follows the pipelining of the task unit, the
-sequencer, the arbiter and the command FIFO. Most failing paths were cured,
-but the free map's refill, a 512-bit search run a cycle behind the take, is
-now the worst path and has to be split over two stages.
+The free map's refill, which led at 0e3ceee, was rebuilt as sixteen 32-bit
+words with a registered lowest index each, and the locator, the flag map
+lookups and the arbiter's inputs were moved onto registers. The paths left
+run from the session SRAMs' read registers through the decision stage, from
+the drain engine into the arbiter and the lanes, and from the core reset
+synchronizer to the reset pins. About half of each is wire and fanout
+buffering between the sequencer sandwich and its street (run record "Timing
+rework of the top through placement").
 
 6 Size
 ======
@@ -921,13 +937,28 @@ driven by ``test_mode``. The top's tree drives each lane's ``clk`` pin, and
 each lane has its own tree behind it. No buffer of either tree drives more
 than 8 sinks.
 
+The lane's tree (clusters of 8, a buffer every 100 um) has about 1.2 ns of
+insertion delay, and its gates sit about 0.8 ns ahead of the registers
+behind them. At the top the tree builder balances the clock gates, the SRAMs
+and the lanes as one macro tree against the registers. On the first tree the
+gates' clock pins arrived about 1.7 ns ahead of the registers that drive
+their enables and the SRAMs' clock pins about 1 ns after the registers that
+read them, so the top's tree is not yet fit for sign-off (run record "Top
+clock tree and global route").
+
 11 Power grid and IR drop
 =========================
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
 straps, which also cross the SRAMs' Metal4 supply pins, and TopMetal1
 (vertical) and TopMetal2 (horizontal) straps. The lane's grid ends on Metal5
-with its supply pins there, and the top joins it from TopMetal1. The top's
+with its supply pins there, and the top joins it from TopMetal1. The lane's
+Metal5 straps are 4 um wide and upright, each under one of the top's
+TopMetal1 straps (``VDD`` at x = 9.6 + 120k um and ``VSS`` at 69.6 + 120k um
+in the lane), so they line up only while the lane's west edge stays 50.40 um
+from the die's and the top keeps its 60 um strap pitch. The top's SRAM
+straps are offset 14.5 um from each macro's edge, which keeps them clear of
+the ends of the SRAMs' supply pins. The top's
 ``VDD_SW`` TopMetal1 straps run north from the south taps over lanes 3 and 2
 and stop at the domain boundary, where the ``VDD`` straps over lanes 1 and 0
 begin. ``VSS`` is joined in metal across both domains.
