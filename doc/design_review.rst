@@ -309,3 +309,56 @@ below.
      - ``digest`` (rejected Text and NOP-Out), ``taskfull`` (the 513th
        write)
      - passed (bench at 883958b)
+
+4 Findings on the timing rework
+===============================
+
+The free map, the sequencer's decision stage and drain engine, the locator,
+the R2T generator, the clamp registers and the command FIFO were restructured
+for placed timing (f2321b0 and 2f4ada3). A reading of the changed
+specification against the requirements found no serious fault and the three
+minor faults below, all in the documents. In each the RTL behaves as the
+corrected text says.
+
+.. list-table:: Findings DR-24 to DR-26
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-24
+     - With all 512 tasks open and a write at D every cycle, a close frees
+       index 5 in cycle c. The writes decided in c+1 to c+4 are marked as
+       having no task although index 5 is free in the map, and the host
+       answers TASK SET FULL. The interface did not say when a returned index
+       can be given out again.
+     - Minor
+     - The interface states that the mark means no index was held for the
+       write, and that an index returned in cycle c can go to a write decided
+       in c+5 or later.
+     - ``taskfull`` (the 513th write amid closes)
+     - text corrected
+   * - DR-25
+     - The credit loop was said to need 7 slots in flight with one FIFO
+       entry to spare. A credit spent at edge e is usable again only by the
+       slot registered at e+8, so with 7 credits the FIFO moved 875 words in
+       1,000 cycles with the ready held high.
+     - Minor
+     - The loop is stated as 8 cycles, covered by 8 credits and 8 entries
+       with none to spare.
+     - ``workload`` (``FIGURE commands_per_cycle``), ``sequencer_pipeline``
+       (the seven-credit fault)
+     - text corrected
+   * - DR-26
+     - With k = 9, ExpCmdSN 0x105 and MaxCmdSN 0x304, a duplicate with CmdSN
+       0x100 has equal upper bits, so the text of the bit-9 split gave
+       d < 2^9 and parked it, where d = 2^32 - 5 and it must be dropped.
+     - Minor
+     - The upper bits must be equal only when the lower bits give no borrow,
+       and one more (modulo 2^23) when they do, as the RTL does.
+     - ``ordering`` (duplicates behind ExpCmdSN)
+     - text corrected

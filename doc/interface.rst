@@ -174,7 +174,10 @@ counted in its session's statistics word.
 
 Initiator opcodes have bit 5 clear, so that bit carries the mark. For a SCSI
 Command with W set and an expected data transfer length above 0, the mark
-means that no task index was free: the host answers it with TASK SET FULL. For
+means that no task index was held for it: the host answers it with TASK SET
+FULL. An index returned by a task close (``task_release`` in cycle c) can go
+to a write decided in cycle c+5 or later, so a write in the four cycles
+after the close that frees the only index is still marked. For
 any other opcode, the mark means that the PDU was rejected, for a failed data
 digest or for an opcode that is not a command: its CmdSN was not consumed and
 the host discards it. The header in the receive ring holds the true opcode.

@@ -248,8 +248,9 @@ registered match selects the result, which keeps the late select out of the
 arithmetic and the look-ups.
 
 The window test splits the distance at bit 9. The upper bits of d are zero
-when CmdSN's upper bits equal ExpCmdSN's, or exceed them by one under a
-borrow from the lower bits, and both compares use registers made at S and R.
+when CmdSN's upper bits equal ExpCmdSN's and the lower bits give no borrow,
+or exceed them by one (modulo 2^23) when they do, and both compares use
+registers made at S and R.
 With d < 2^9 and the window open, d ≤ w holds exactly when MaxCmdSN − CmdSN
 is not negative, so no compare follows a subtraction. The advanced ExpCmdSN
 and both advanced statistics counts are formed for each source before the
@@ -651,10 +652,12 @@ over the edges below.
    e+7     Credit count incremented at the arbiter
    ======  ==================================================================
 
-A credit is therefore out of the count for 7 cycles, and 7 slots in flight
-sustain one slot per cycle. The 8 entries cover that loop with one to spare,
-so a burst runs at one command per cycle and ``dma_command_ready`` never
-stalls the pipeline. Each register added to the loop lengthens it by one
+A credit is therefore out of the count from edge e to edge e+7, and the
+first slot that can spend it again is registered at e+8. The loop is 8
+cycles long, so 8 credits and 8 entries sustain one slot per cycle with none
+to spare (7 credits gave 875 words in 1,000 cycles with the ready held
+high). A burst then runs at one command per cycle and ``dma_command_ready``
+never stalls the pipeline. Each register added to the loop lengthens it by one
 cycle, and a loop longer than 8 cycles needs a deeper FIFO.
 
 The workload run measures the rate in its burst phase. It holds
