@@ -157,11 +157,8 @@ edges are those of the models.
 The next slot of the chain is held in a register beside the head and moves
 with it, so its look-up starts from a flop. A trigger's entry is written at
 its D edge, and the trigger itself is counted from a flag set on that edge.
-The stored count is kept one-hot and the flag shifts it by one place, so the
-count the engine uses equals the count after the D edge and the hold and the
-drain edges do not change. The hold is the OR of the flag and a flop that is
-set while entries are stored. The arbiter takes the hold from its own copy
-of both flops, which can be placed beside the slot registers and the lanes.
+The count the engine uses adds the flag, so it equals the count after the D
+edge and the hold and the drain edges do not change.
 
 The first drain of a chain is registered at A one edge after the trigger's
 D edge when the three slots behind the triggering command hold no command,

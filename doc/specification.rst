@@ -254,17 +254,7 @@ registers made at S and R.
 With d < 2^9 and the window open, d ≤ w holds exactly when MaxCmdSN − CmdSN
 is not negative, so no compare follows a subtraction. The advanced ExpCmdSN
 and both advanced statistics counts are formed for each source before the
-select, and the decision only chooses among finished words. A configuration
-write is applied to the words before the decision, so the decision makes
-only the last select into the D register.
-
-The control SRAM keeps the range mask (the low k bits set) in bits 24 to 16
-beside the control word. It is decoded from SIZE when the word is written and
-travels with every forwarded copy, so the slot look-ups and the window test
-after the macro start with one 2-to-1 select per bit and no shifter. The
-zero word of the reset sweep gives k = 0 with an empty mask, which agree. A
-configuration read returns bits 15 to 0 only, so the register view does not
-change.
+select, and the decision only chooses among finished words.
 
 A control word changes only by a configuration write, so age 1 gives a
 command's slot only when age 1 is a control-word write of the same session.
