@@ -49,3 +49,29 @@ func TNS (ns)                    -642.0         -950.8
 Hold, fast corner (ns)           -0.220         -0.004
 Core utilization, macros in      56.5%          76%
 ===============================  =============  ==============
+
+Global route then ran its 50 extra iterations for about 65 minutes and ended
+with overflow on every signal layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          482780        327935           67.93%             1 / 19 / 14240
+    Metal3          600317        472994           78.79%            32 /  1 / 14479
+    Metal4          487784        188944           38.74%             2 / 35 / 12394
+    Metal5          611296        245899           40.23%            14 /  2 / 7818
+    Total          2182177       1235772           56.63%            49 / 57 / 48931
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Binned by 300 um squares, the worst overflow lies west of x = 600 um between
+y = 600 and 1,200 um (14,242 of the 44,288 that the congestion report
+lists), where the four lanes' outputs, the ``tcp_r2t_`` pins in the gap
+between lanes 1 and 2 and the clamps meet the arbiter column, with the lanes
+blocking every layer up to Metal5. The rest is spread over the output column
+and the dispatch street, where the tree's buffers crowd the cells.
+
+Detailed routing of the top was not started, since the rule is to start it
+only with no overflow and timing nearly met. Three causes are to be taken
+out before the next pass: the gates and SRAMs on the macro tree, whose
+imbalance the repair pays for in hold buffers; slew repair at 0.40 ns over a
+2.7 mm die, which placed 9,865 buffers; and the placed timing of the
+sequencer. The lane column then needs a channel between lanes 1 and 2 wide
+enough for the ``tcp_r2t_`` wiring and the lanes' descriptor buses.

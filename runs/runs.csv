@@ -21,4 +21,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-22-top-timing-rework-place (f2321b0),detail_place,-2.929,-642.006,-0.220,,,
 2026-12-22-top-timing-rework-place (2f4ada3),detail_place,-3.259,-657.789,-0.247,,,
 2026-12-22-top-clock-tree,cts,-4.249,-950.776,-0.004,,,3671905
+2026-12-22-top-clock-tree (global route),global_route,,,,48931,,
 2026-12-22-top-sequencer-third-pass,detail_place,-3.249,-798.3,-0.220,,,

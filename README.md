@@ -81,7 +81,9 @@ Open (each miss stands in `signoff/pending` with its figure):
   that drive their enables and the SRAMs about 1 ns behind theirs. Repair
   then added 9,865 slew and 4,208 hold buffers, and utilization reached 76%.
 - Routing, GDS and sign-off of the top, which wait for the two items above.
-  The first pass stopped at global route with overflow.
+  The first pass stopped at global route with 48,931 overflows, a third of
+  them west of the arbiter column between lanes 1 and 2 (run record "Top
+  clock tree and global route").
 - RTL freeze and the outline. The freeze is not declared, because the top
   has not been routed. From the first tree, the cell area after the tree and
   repair is about 1,354,000 um2 at the top, with 357,000 um2 in the four
