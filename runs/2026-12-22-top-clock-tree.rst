@@ -39,7 +39,8 @@ The first pass then ran from synthesis of f2321b0 on the routed lane's views
 through the tree, repair and global route. After the tree the design repair
 held every net to 0.40 ns of slew and inserted 9,865 buffers, hold repair
 added 4,208 buffers for 3,198 endpoints, and the cells over the core rose
-from 56.5% to 76%.
+from 56.5% to 76% with the lanes counted by their outlines (65.7% with
+their cells, as ``make sta-utilization`` counts them).
 
 ===============================  =============  ==============
 Figure                           Placed         After the tree

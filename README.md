@@ -42,7 +42,8 @@ Figures of the lane's sign-off run are with extracted parasitics.
 | Top placed setup slack, `shift` | 0 ns | +0.546 | placement of 2f4ada3 |
 | Top hold slack at placement, fast corner | 0 ns after repair | -0.247 | placement of 2f4ada3 |
 | Top setup slack after the clock tree, `func` | 0 ns | -4.249 (TNS -951) | clock tree of f2321b0 |
-| Top utilization (cells and macros over the core) | 56% | 56.5% placed, 76% after the tree | placement of 0e3ceee, tree of f2321b0 |
+| Top utilization (all levels' cells and SRAMs over the core) | 56% | 58.4% placed, 65.7% after the tree | `make sta-utilization` on the placement of 2f4ada3 and the tree of f2321b0 |
+| Flat timing across both levels, `func` slow, ideal clocks | 0 ns | -3.972 (routed lane, placed top) | `make sta-timing`, 2f4ada3 |
 | Top static IR drop per rail | 1.1% share | not run | |
 | Top sign-off in every mode | SIGNOFF PASS | not run (no routed database) | |
 
@@ -79,7 +80,8 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The top's clock tree. The tree builder balances the clock gates, SRAMs and
   lanes as one macro tree, so gates sit about 1.7 ns ahead of the registers
   that drive their enables and the SRAMs about 1 ns behind theirs. Repair
-  then added 9,865 slew and 4,208 hold buffers, and utilization reached 76%.
+  then added 9,865 slew and 4,208 hold buffers, and utilization reached 65.7%
+  (76% with the lanes counted by their outlines).
 - Routing, GDS and sign-off of the top, which wait for the two items above.
   The first pass stopped at global route with 48,931 overflows, a third of
   them west of the arbiter column between lanes 1 and 2 (run record "Top
