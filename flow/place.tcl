@@ -92,9 +92,13 @@ puts "read registers fixed at their SRAMs: [llength $read_registers]"
 
 buffer_ports
 
-# Timing-driven placement stays off while the scan enable is unstitched.
+# Timing-driven placement where the level asks for it (PLACE_TIMING_DRIVEN).
 # The routability mode took four times as long for the same global route.
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+set placement_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN)} {
+    lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options
 
 foreach flop $read_registers {
     $flop setPlacementStatus PLACED

@@ -25,12 +25,12 @@ sdc  = ["constraints/guthrie_pdu.sdc"]
 # ---------------------------------------------------------------------------
 
 # The supply taps that the chip's top fixes: 30 x 30 um TopMetal2 pins
-# centred 15 um inside the die edge (die 2,760.48 x 1,859.76 um until the
+# centred 15 um inside the die edge (die 2,805.60 x 1,890.00 um until the
 # outline is fixed at RTL freeze)
 [power]
-sources.VDD = [["TopMetal2", 862.65, 15.00], ["TopMetal2", 862.65, 1844.76], ["TopMetal2", 1897.83, 15.00], ["TopMetal2", 1897.83, 1844.76]]
+sources.VDD = [["TopMetal2", 876.75, 15.00], ["TopMetal2", 876.75, 1875.00], ["TopMetal2", 1928.85, 15.00], ["TopMetal2", 1928.85, 1875.00]]
 sources.VDD_SW = [["TopMetal2", 60.00, 15.00], ["TopMetal2", 180.00, 15.00], ["TopMetal2", 300.00, 15.00], ["TopMetal2", 420.00, 15.00]]
-sources.VSS = [["TopMetal2", 240.00, 15.00], ["TopMetal2", 345.06, 1844.76], ["TopMetal2", 1380.24, 15.00], ["TopMetal2", 1380.24, 1844.76], ["TopMetal2", 2415.42, 15.00], ["TopMetal2", 2415.42, 1844.76]]
+sources.VSS = [["TopMetal2", 240.00, 15.00], ["TopMetal2", 350.70, 1875.00], ["TopMetal2", 1402.80, 15.00], ["TopMetal2", 1402.80, 1875.00], ["TopMetal2", 2454.90, 15.00], ["TopMetal2", 2454.90, 1875.00]]
 
 # ---------------------------------------------------------------------------
 # Files
