@@ -705,6 +705,7 @@ misses the goal, and the lane meets it.
    ``guthrie_pdu``, 0e3ceee          -10.921    -10.921     +1.240     -2,169
    ``guthrie_pdu``, f2321b0          -2.929     -2.929      +0.950     -642
    ``guthrie_pdu``, 2f4ada3          -3.259     -3.259      +0.546     -658
+   ``guthrie_pdu``, 248c841          -1.989     -1.989      +1.318     -168
    ================================  =========  ==========  =========  ==========
 
 The free map's refill, which led at 0e3ceee, was rebuilt as sixteen 32-bit
@@ -714,7 +715,10 @@ run from the session SRAMs' read registers through the decision stage, from
 the drain engine into the arbiter and the lanes, and from the core reset
 synchronizer to the reset pins. About half of each is wire and fanout
 buffering between the sequencer sandwich and its street (run record "Timing
-rework of the top through placement").
+rework of the top through placement"). From 248c841 the top is placed
+timing-driven on a trial core of 2,745 x 1,830 um, and only the session
+control word's paths into the decision stage still miss (run record
+"Timing-driven placement of the top").
 
 6 Size
 ======

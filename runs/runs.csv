@@ -23,3 +23,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-22-top-clock-tree,cts,-4.249,-950.776,-0.004,,,3671905
 2026-12-22-top-clock-tree (global route),global_route,,,,48931,,
 2026-12-22-top-sequencer-third-pass,detail_place,-3.249,-798.3,-0.220,,,
+2026-12-22-top-timing-driven-place (2700 x 1800),detail_place,-1.617,-124.566,-0.234,,,
+2026-12-22-top-timing-driven-place (2745 x 1830),detail_place,-1.989,-168.092,-0.242,,,

@@ -7,11 +7,11 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Placed top level on the trial 2,700 x 1,800 um core: lanes in the west column, the three SRAM sandwiches, logic in the streets and columns](runs/guthrie_pdu_placed.png)
+![Placed top level on an earlier trial core of 2,700 x 1,800 um: lanes in the west column, the three SRAM sandwiches, logic in the streets and columns](runs/guthrie_pdu_placed.png)
 
 The design is not signed off. The lane partition is routed to GDS and its
 whole sign-off run passes. The top level is placed and has a first clock
-tree, but its placed timing still misses the period by about 3 ns, so it
+tree, but its placed timing still misses the period by about 2 ns, so it
 has not been routed in detail, and the RTL is not frozen.
 
 ## Targets and results
@@ -38,9 +38,10 @@ Figures of the lane's sign-off run are with extracted parasitics.
 | Lane hold slack, `func`, slow / typical / fast | 0 ns | +0.190 / +0.108 / +0.047 | lane sign-off run, afea8db |
 | Lane DRC / LVS | 0 / 0 | 0 / 0 | lane sign-off run, afea8db |
 | Lane static IR drop, VDD / VSS | 0.5% share | 0.039% / 0.049% | lane sign-off run, afea8db |
-| Top placed setup slack, `func` | -0.40 ns before routing | -3.259 (TNS -658) | placement of 2f4ada3 |
-| Top placed setup slack, `shift` | 0 ns | +0.546 | placement of 2f4ada3 |
-| Top hold slack at placement, fast corner | 0 ns after repair | -0.247 | placement of 2f4ada3 |
+| Top placed setup slack, `func` | -0.40 ns before routing | -1.989 (TNS -168) | timing-driven placement, RTL 2f4ada3, flow 248c841 |
+| Top placed setup slack, `shift` | 0 ns | +1.318 | timing-driven placement, 248c841 |
+| Top hold slack at placement, fast corner | 0 ns after repair | -0.242 | timing-driven placement, 248c841 |
+| Top floorplan check at global / detailed placement | pass | pass / one repair buffer of a clamp outside the always-on strip | 248c841 |
 | Top setup slack after the clock tree, `func` | 0 ns | -4.249 (TNS -951) | clock tree of f2321b0 |
 | Top utilization (all levels' cells and SRAMs over the core) | 56% | 58.4% placed, 65.7% after the tree | `make sta-utilization` on the placement of 2f4ada3 and the tree of f2321b0 |
 | Flat timing across both levels, `func` slow, ideal clocks | 0 ns | -3.972 (routed lane, placed top) | `make sta-timing`, 2f4ada3 |
@@ -73,10 +74,13 @@ Closed:
   states and power state table.
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Placed timing of the top. The sequencer's decision stage (session control
-  word into the D registers, -3.26 ns), the drain engine's paths into the
-  arbiter and the lanes (-2.4 ns), and the core reset's recovery (-0.91 ns,
-  one synchronizer driving about 7,000 reset pins) miss at placement.
+- Placed timing of the top. With timing-driven placement only the session
+  control word's paths into the decision stage miss by more than 0.4 ns
+  (-1.99 ns, 96 endpoints, and -0.66 ns into the drain engine). The clock
+  tree and routing figures below are from the earlier placement.
+- Timing repair at detailed placement puts a buffer inside a clamp's
+  instance outside the always-on strip, which the floorplan check flags on
+  the detailed placement.
 - The top's clock tree. The tree builder balances the clock gates, SRAMs and
   lanes as one macro tree, so gates sit about 1.7 ns ahead of the registers
   that drive their enables and the SRAMs about 1 ns behind theirs. Repair
