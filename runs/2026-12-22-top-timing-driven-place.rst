@@ -32,10 +32,11 @@ arbiter and the lanes, which missed by 0.9 to 2.4 ns, now pass. Timing-driven
 placement is set for the top only (``PLACE_TIMING_DRIVEN``), so the lane's
 signed-off database is unchanged.
 
-The floorplan check passes on the global placement (CI). On the detailed
-placement it fails on one cell: timing repair inserted a buffer inside
-``u_ready_clamp2`` (``rebuffer35000``) and detailed placement put it outside
-the always-on strip west of lane 2. The buffer only drives the port, but
-the check treats every cell of the clamp's instance as a clamp, so either
-the repair must leave the clamp's output net alone or the check must judge
-the clamp's gates only. This is open.
+The floorplan check then failed on one cell at each stage: timing-driven
+placement and timing repair insert buffers on a receive clamp's output to
+its pin under the clamp's instance name (``u_ready_clamp3/place30645`` at
+global placement in CI, ``u_ready_clamp2/rebuffer35000`` at detailed
+placement), and these landed outside the always-on strip. They drive only
+the port and are on the always-on supply wherever they stand, so the check
+now judges the clamp's gates and leaves such buffers out. With that it
+passes at both stages (0.550 and 0.553 of the core).

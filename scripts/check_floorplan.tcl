@@ -220,10 +220,16 @@ foreach mterm [$master getMTerms] {
     }
 }
 
-# Receive clamps of lanes 2 and 3 in the always-on strip
+# Receive clamps of lanes 2 and 3 in the always-on strip. Buffers that
+# placement and repair add on the clamp's output to the pin are left out:
+# they are on the always-on supply wherever they stand, and only the gates
+# must sit beside the pin.
 set clamps 0
 foreach inst [$block getInsts] {
     if {![string match *ready_clamp* [$inst getName]]} {
+        continue
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         continue
     }
     incr clamps

@@ -41,7 +41,7 @@ Figures of the lane's sign-off run are with extracted parasitics.
 | Top placed setup slack, `func` | -0.40 ns before routing | -1.989 (TNS -168) | timing-driven placement, RTL 2f4ada3, flow 248c841 |
 | Top placed setup slack, `shift` | 0 ns | +1.318 | timing-driven placement, 248c841 |
 | Top hold slack at placement, fast corner | 0 ns after repair | -0.242 | timing-driven placement, 248c841 |
-| Top floorplan check at global / detailed placement | pass | pass / one repair buffer of a clamp outside the always-on strip | 248c841 |
+| Top floorplan check at global / detailed placement | pass | pass / pass (utilization 0.550 / 0.553) | CI clone and timing-driven placement |
 | Top setup slack after the clock tree, `func` | 0 ns | -4.249 (TNS -951) | clock tree of f2321b0 |
 | Top utilization (all levels' cells and SRAMs over the core) | 56% | 58.4% placed, 65.7% after the tree | `make sta-utilization` on the placement of 2f4ada3 and the tree of f2321b0 |
 | Flat timing across both levels, `func` slow, ideal clocks | 0 ns | -3.972 (routed lane, placed top) | `make sta-timing`, 2f4ada3 |
@@ -78,9 +78,6 @@ Open (each miss stands in `signoff/pending` with its figure):
   control word's paths into the decision stage miss by more than 0.4 ns
   (-1.99 ns, 96 endpoints, and -0.66 ns into the drain engine). The clock
   tree and routing figures below are from the earlier placement.
-- Timing repair at detailed placement puts a buffer inside a clamp's
-  instance outside the always-on strip, which the floorplan check flags on
-  the detailed placement.
 - The top's clock tree. The tree builder balances the clock gates, SRAMs and
   lanes as one macro tree, so gates sit about 1.7 ns ahead of the registers
   that drive their enables and the SRAMs about 1 ns behind theirs. Repair
