@@ -79,15 +79,15 @@ source $::env(STA_SDC)
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# A SPEF from a flat layout may divide names with '|', because '/' can be
-# part of a flattened name there.
+# The top's SPEF divides with '|' and writes a flattened clamp name such as
+# u_clamp2/_191_ with a bare '/', which the Verilog escapes (u_clamp2\/_191_).
+# The reader finds such names only while the netlist keeps its own '/'
+# divider, so the divider is left alone and read_spef translates the SPEF's.
 proc read_parasitics {corner file args} {
     if {![file exists $file]} {
         error "flat: no parasitics $file"
     }
-    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
     read_spef -name $corner {*}$args $file
-    sta::set_path_divider /
 }
 
 # Each corner's parasitics hold the top's SPEF and the lane's SPEF once
@@ -102,12 +102,18 @@ foreach corner $corners {
 }
 
 # Every driver that has a load must be annotated at every corner. Unused
-# SRAM outputs and inputs drive no net and are left out.
+# SRAM outputs and inputs drive no net and are left out. The report counts
+# a driver as annotated when the command scene holds its parasitics, even
+# if the named set does not, so each corner reports as the command scene.
+# A listed name that is not found again fails, since its loads are unknown.
+set command_scene [sta::cmd_scene]
 foreach corner $corners {
+    sta::set_cmd_scene [sta::find_scene $corner]
     sta::redirect_string_begin
     report_parasitic_annotation -name $corner -report_unannotated
     set listing [sta::redirect_string_end]
     set missing {}
+    set unknown {}
     foreach line [split $listing \n] {
         if {![regexp {^ (\S+)$} $line -> name]} {
             continue
@@ -117,6 +123,7 @@ foreach corner $corners {
             set pin [get_nets -quiet $name]
         }
         if {$pin eq ""} {
+            lappend unknown $name
             continue
         }
         set connected [$pin connected_pin_iterator]
@@ -131,4 +138,8 @@ foreach corner $corners {
     if {[llength $missing] > 0} {
         error "flat: [llength $missing] driven nets have no parasitics at $corner, such as [lrange $missing 0 2]"
     }
+    if {[llength $unknown] > 0} {
+        error "flat: [llength $unknown] unannotated drivers at $corner are not found in the netlist, such as [lrange $unknown 0 2]"
+    }
 }
+sta::set_cmd_scene [sta::find_scene $command_scene]
