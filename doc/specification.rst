@@ -990,12 +990,16 @@ than 8 sinks.
 
 The lane's tree (clusters of 8, a buffer every 100 um) has about 1.2 ns of
 insertion delay, and its gates sit about 0.8 ns ahead of the registers
-behind them. At the top the tree builder balances the clock gates, the SRAMs
-and the lanes as one macro tree against the registers. On the first tree the
-gates' clock pins arrived about 1.7 ns ahead of the registers that drive
-their enables and the SRAMs' clock pins about 1 ns after the registers that
-read them, so the top's tree is not yet fit for sign-off (run record "Top
-clock tree and global route").
+behind them. At the top the tree is built for the registers and the clock
+gates, with the macros' clock pins taken off. The gates fed from the clock
+port and the macros are then hung on the register tree by target arrival:
+the median arrival of the registers within 200 um, less a lead that is the
+gate's own tree latency, a lane's 1.17 ns of internal tree latency, or
+0.3 ns for an SRAM, whose read path binds. Each such pin gets a buffer of
+its own beside the tree buffer that drives it, so that its wire never loads
+the tree. Once the long wires are buffered and the cells legal, every pin
+whose arrival misses the target by more than 0.08 ns is moved once more
+(run record "Top clock gates hung by target arrival").
 
 11 Power grid and IR drop
 =========================

@@ -39,10 +39,18 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
+# A level may hang its clock gates anew on the built tree
+if {[info exists ::env(CTS_GATE_SCRIPT)]} {
+    source $::env(CTS_GATE_SCRIPT)
+}
+
 attach_macro_clocks $detached
 split_clock_fanout 8
 estimate_parasitics -placement
 repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+correct_macro_clocks $detached
 detailed_placement
 estimate_parasitics -placement
 

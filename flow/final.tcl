@@ -4,7 +4,11 @@
 # ============================================================================
 
 set ::clock_tree_built 1
+# The top level's routed database comes through its ECO stage
 set stage_input $::env(LEVEL_DIR)/detail_route.odb
+if {[info exists ::env(FINAL_INPUT)]} {
+    set stage_input $::env(LEVEL_DIR)/$::env(FINAL_INPUT).odb
+}
 source $::env(FLOW_DIR)/load.tcl
 
 set level_dir $::env(LEVEL_DIR)

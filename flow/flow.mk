@@ -26,10 +26,11 @@ LANE_FINAL  = $(LANE_DIR)/final.odb $(LANE_DIR)/final.v $(LANE_DIR)/final.gds \
               $(LANE_DIR)/parasitics/typ.spef
 
 # The views come from the routed lane when the goals include the full flow
-# or the lane's sign-off, and from the placed lane otherwise (CI)
+# or the lane's sign-off, or when the routed lane is there already, and from
+# the placed lane otherwise (CI)
 LANE_ROUTED_GOALS = flow lane-final lane-signoff signoff top-cts top-global-route \
-                    top-detail-route top-final top-picture
-LANE_VIEW_STAGE  ?= $(if $(filter $(LANE_ROUTED_GOALS),$(MAKECMDGOALS)),final,detail_place)
+                    top-detail-route top-eco top-final top-picture
+LANE_VIEW_STAGE  ?= $(if $(or $(filter $(LANE_ROUTED_GOALS),$(MAKECMDGOALS)),$(wildcard $(LANE_DIR)/final.odb)),final,detail_place)
 
 TOP_RTL     = $(wildcard rtl/*.v)
 TOP_INPUTS  = flow/guthrie_pdu/config.mk constraints/guthrie_pdu.sdc $(FLOW_COMMON) $(LANE_VIEWS)
@@ -119,17 +120,23 @@ $(eval $(call stage,TOP_RUN,$(TOP_DIR),scan,flow/scan.tcl,$(TOP_DIR)/floorplan.o
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),pdn,flow/guthrie_pdu/pdn.tcl,$(TOP_DIR)/scan.odb $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),global_place,flow/place.tcl,$(TOP_DIR)/pdn.odb flow/scan_chains.tcl $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),detail_place,flow/detail.tcl,$(TOP_DIR)/global_place.odb $(TOP_INPUTS)))
-$(eval $(call stage,TOP_RUN,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/detail_place.odb flow/macro_clocks.tcl $(TOP_INPUTS)))
-$(eval $(call stage,TOP_RUN,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/detail_place.odb flow/macro_clocks.tcl flow/gate_clocks.tcl $(TOP_INPUTS)))
+# Repair at global route on placement parasitics, then a fresh route
+# (flow/global_route.tcl says why)
+TOP_GRT_RUN = $(TOP_RUN) GRT_REPAIR_ESTIMATE=placement
+$(eval $(call stage,TOP_GRT_RUN,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb $(TOP_INPUTS)))
 $(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),detail_route,flow/detail_route.tcl,$(TOP_DIR)/global_route.odb $(TOP_INPUTS)))
+
+# Repair on the extracted routed top, rerouted incrementally
+$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),eco,flow/eco.tcl,$(TOP_DIR)/detail_route.odb $(TOP_INPUTS)))
 
 TOP_FINAL = $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
             $(TOP_DIR)/parasitics/slow.spef $(TOP_DIR)/parasitics/fast.spef \
             $(TOP_DIR)/parasitics/typ.spef
 
-$(eval $(call stamp,$(TOP_DIR)/final.stamp,$(TOP_DIR)/detail_route.odb flow/final.tcl $(TOP_INPUTS)))
+$(eval $(call stamp,$(TOP_DIR)/final.stamp,$(TOP_DIR)/eco.odb flow/final.tcl $(TOP_INPUTS)))
 $(TOP_FINAL) &: $(TOP_DIR)/final.stamp
-	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=final run > $(TOP_DIR)/final.log 2>&1 \
+	$(TOP_RUN) FINAL_INPUT=eco RUN_SCRIPT=$(CURDIR)/flow/final.tcl RUN_LOG_NAME_STEM=final run > $(TOP_DIR)/final.log 2>&1 \
 	    || { tail -20 $(TOP_DIR)/final.log; exit 1; }
 	grep '^routed ' $(TOP_DIR)/final.log
 	$(TOP_RUN) do-gds > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
@@ -179,7 +186,7 @@ $(eval $(call check,top-check,TOP_RUN,$(TOP_DIR),func sw_off shift))
 .PHONY: lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-detail lane-timing lane-abstract
 .PHONY: lane-cts lane-global-route lane-detail-route lane-final lane-signoff lane-picture
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-detail top-timing
-.PHONY: top-cts top-global-route top-detail-route top-final top-picture signoff
+.PHONY: top-cts top-global-route top-detail-route top-eco top-final top-picture signoff
 .PHONY: lane-check top-check check-floorplan check-floorplan-detail lane-early top-early ci-flow flow
 
 lane-synth:     $(LANE_DIR)/synth.v
@@ -205,6 +212,7 @@ top-timing:     $(TOP_DIR)/timing.txt
 top-cts:        $(TOP_DIR)/cts.odb
 top-global-route: $(TOP_DIR)/global_route.odb
 top-detail-route: $(TOP_DIR)/detail_route.odb
+top-eco:        $(TOP_DIR)/eco.odb
 top-final:      $(TOP_FINAL)
 
 # $(call floorplan_check,TARGET,STAGE): the floorplan and scan targets, on the
@@ -250,8 +258,9 @@ signoff: lane-final top-final
 	exit $$status
 
 # The lane's whole sign-off run on its routed database, every check, mode
-# and corner
-LANE_SIGNOFF_DIR ?= build/pdu_lane_signoff
+# and corner. The top's run looks for it in the command's own default
+# folder, which it keeps.
+LANE_SIGNOFF_DIR ?= build/signoff/pdu_lane
 
 lane-signoff: $(LANE_FINAL) $(LANE_VIEWS)
 	$(SIGNOFF) run signoff/pdu_lane.toml -j $(FLOW_NUM_CORES) --out $(LANE_SIGNOFF_DIR)

@@ -43,105 +43,232 @@ proc detach_macro_clocks {} {
     return $detached
 }
 
-# Each pin's target is the median slow-corner arrival of the registers within
-# CTS_MACRO_RADIUS um, less the lead that CTS_MACRO_LEAD gives for its master
-# (a hardened block's own tree latency, or an SRAM's early clock for its read
-# path). Among the tree's buffers that still have a free output, the one
-# whose arrival plus the new wire comes nearest drives it. The wire is taken
-# at 0.35 ps/um, which is what repair_clock_nets and its buffers added on
-# the first trial, and 0.1 ps/um is charged for its length.
-proc attach_macro_clocks {detached} {
-    if {[llength $detached] == 0} {
-        return
-    }
-    set block  [ord::get_db_block]
-    set dbu    [$block getDbUnitsPerMicron]
-    set radius [expr {$::env(CTS_MACRO_RADIUS) * $dbu}]
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
 
-    # Buffers reached from the clock net through buffers alone, so that no
-    # macro is hung behind a clock gate
+proc is_clock_gate {inst} {
+    return [string match sg13g2_slgcp_* [[$inst getMaster] getName]]
+}
+
+# The buffers that a clock net reaches through buffers alone, less the pins'
+# own, and the registers that they clock, each with its slow arrival
+proc clock_tree {root} {
     set drivers {}
-    set nets [lsort -unique [lmap entry $detached {lindex $entry 1}]]
-    set nets [lmap name $nets {$block findNet $name}]
+    set registers {}
+    set nets [list [[ord::get_db_block] findNet $root]]
     while {[llength $nets] > 0} {
         set next {}
         foreach net $nets {
             foreach load [$net getITerms] {
-                set inst [$load getInst]
-                if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                if {![$load isInputSignal]} {
                     continue
                 }
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                        lappend drivers $iterm
-                        lappend next [$iterm getNet]
+                set inst [$load getInst]
+                set master [$inst getMaster]
+                if {[string match sg13g2_buf_* [$master getName]]} {
+                    set output [$inst findITerm X]
+                    if {[$output getNet] ne "NULL" && ![string match clkmacro_* [$inst getName]]} {
+                        lappend drivers $output
+                        lappend next [$output getNet]
                     }
+                } elseif {![$master isBlock] && ![is_clock_gate $inst]} {
+                    lappend registers [list $load [get_property [iterm_pin $load] arrival_max_rise]]
                 }
             }
         }
         set nets $next
     }
+    return [list $drivers $registers]
+}
 
-    set registers {}
-    foreach pin [all_registers -clock_pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
-            lappend registers [list $iterm [get_property $pin arrival_max_rise]]
+# Median arrival of the registers within CTS_MACRO_RADIUS um of a point, or
+# of all of them where none is
+proc local_arrival {registers x y} {
+    set radius [expr {$::env(CTS_MACRO_RADIUS) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set arrivals {}
+    foreach register $registers {
+        lassign $register sink arrival
+        lassign [$sink getAvgXY] found sx sy
+        if {abs($sx - $x) + abs($sy - $y) <= $radius} {
+            lappend arrivals $arrival
         }
     }
+    if {[llength $arrivals] == 0} {
+        set arrivals [lmap register $registers {lindex $register 1}]
+    }
+    return [median $arrivals]
+}
 
+# A pin's lead: the third field of its entry where there is one (a clock
+# gate's own tree), else what CTS_MACRO_LEAD gives for its master
+proc macro_lead {entry} {
+    lassign $entry iterm clock_net lead
+    if {$lead ne ""} {
+        return $lead
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    foreach {pattern value} $::env(CTS_MACRO_LEAD) {
+        if {[string match $pattern $master]} {
+            return $value
+        }
+    }
+    return 0.0
+}
+
+# The free tree output whose arrival plus a new buffer and its wire to the
+# point comes nearest the target. The buffer is taken at 0.06 ns and the
+# wire at 0.26 ps/um, as placement parasitics gave on the first trial, and
+# 0.1 ps/um is charged for the length.
+proc nearest_driver {drivers x y target} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    set best_cost 1e9
+    foreach driver $drivers {
+        if {[llength [[$driver getNet] getITerms]] > 8} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        set arrival [get_property [iterm_pin $driver] arrival_max_rise]
+        set cost [expr {abs($arrival + 0.06 + 0.00026 * $distance - $target) + 0.0001 * $distance}]
+        if {$cost < $best_cost} {
+            set best [list $driver $arrival $distance]
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# Each pin's target is the median slow-corner arrival of its clock's ungated
+# registers round it, less its lead. It is hung on the nearest driver
+# through a buffer of its own beside the tree buffer, so that a long wire to
+# it never slows the tree: a lane hung straight on the trunk held half the
+# registers 0.6 ns late in the first routed top.
+proc attach_macro_clocks {detached} {
+    if {[llength $detached] == 0} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set trees [dict create]
+    foreach root [lsort -unique [lmap entry $detached {lindex $entry 1}]] {
+        dict set trees $root [clock_tree $root]
+    }
+
+    set hung {}
     foreach entry $detached {
         lassign $entry iterm clock_net
+        lassign [dict get $trees $clock_net] drivers registers
         lassign [$iterm getAvgXY] found x y
-        set master [[[$iterm getInst] getMaster] getName]
-
-        set lead 0.0
-        foreach {pattern value} $::env(CTS_MACRO_LEAD) {
-            if {[string match $pattern $master]} {
-                set lead $value
-                break
-            }
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[llength $registers] == 0} {
+            error "macro_clocks.tcl: no register on $clock_net for $name"
         }
-
-        set arrivals {}
-        foreach register $registers {
-            lassign $register sink arrival
-            lassign [$sink getAvgXY] found sx sy
-            if {abs($sx - $x) + abs($sy - $y) <= $radius} {
-                lappend arrivals $arrival
-            }
+        set target [expr {[local_arrival $registers $x $y] - [macro_lead $entry]}]
+        set best [nearest_driver $drivers $x $y $target]
+        if {$best eq ""} {
+            error "macro_clocks.tcl: no clock buffer with a free output for $name"
         }
-        if {[llength $arrivals] == 0} {
-            error "macro_clocks.tcl: no register within $::env(CTS_MACRO_RADIUS) um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        set arrivals [lsort -real $arrivals]
-        set target [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - $lead}]
+        lassign $best driver arrival distance
+        $iterm connect [$driver getNet]
+        lappend hung [list $iterm $driver]
+        puts [format "macro clocks: %-48s target %.3f ns, %s at %.3f ns, %.0f um" \
+                  $name $target [[$driver getInst] getName] $arrival $distance]
+    }
 
-        set best ""
-        set best_cost 1e9
-        foreach driver $drivers {
-            set net [$driver getNet]
-            if {[llength [$net getITerms]] > 8} {
+    # The buffers go in once every pin is hung, on fresh parasitics
+    estimate_parasitics -placement
+    set buffers 0
+    foreach entry $hung {
+        lassign $entry iterm driver
+        lassign [$driver getAvgXY] found x y
+        incr buffers
+        insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [[$driver getNet] getName]] \
+            -load_pins [list [iterm_pin $iterm]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkmacro_$buffers -net_name clknet_macro_$buffers
+    }
+}
+
+# Once the long wires are buffered and the cells legal, the registers round
+# each pin have moved (0.2 ns on the first trial). Each pin whose effective
+# arrival (its gated registers' median, or its own plus its lead) misses
+# theirs by more than 0.08 ns has its buffer moved to the driver that
+# corrects it.
+proc correct_macro_clocks {detached} {
+    if {[llength $detached] == 0} {
+        return
+    }
+    set block [ord::get_db_block]
+    set trees [dict create]
+    foreach root [lsort -unique [lmap entry $detached {lindex $entry 1}]] {
+        dict set trees $root [clock_tree $root]
+    }
+
+    set moved 0
+    set errors {}
+    foreach entry $detached {
+        lassign $entry iterm clock_net lead
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match clkmacro_* [$buffer getName]]} {
+            continue
+        }
+        lassign [dict get $trees $clock_net] drivers registers
+        lassign [$iterm getAvgXY] found x y
+        set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+        if {$lead ne ""} {
+            set effective [median [lmap sink [gated_sinks [$iterm getInst]] {get_property [iterm_pin $sink] arrival_max_rise}]]
+        } else {
+            set effective [expr {$arrival + [macro_lead $entry]}]
+        }
+        set error [expr {$effective - [local_arrival $registers $x $y]}]
+        lappend errors [expr {abs($error)}]
+        if {abs($error) <= 0.08} {
+            continue
+        }
+        set best [nearest_driver $drivers $x $y [expr {$arrival - $error}]]
+        if {$best eq ""} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[lindex $best 0] getNet]
+        lassign [[lindex $best 0] getAvgXY] found bx by
+        $buffer setLocation $bx $by
+        incr moved
+    }
+    estimate_parasitics -placement
+    puts [format "macro clocks: %d of %d pins moved, median error %.3f ns before" $moved [llength $errors] [median $errors]]
+}
+
+# Register clock pins below a gate, through buffers and nested gates
+proc gated_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
                 continue
             }
-            lassign [$driver getAvgXY] found dx dy
-            set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-            set arrival [get_property [iterm_pin $driver] arrival_max_rise]
-            set cost [expr {abs($arrival + 0.00035 * $distance - $target) + 0.0001 * $distance}]
-            if {$cost < $best_cost} {
-                set best $driver
-                set best_cost $cost
-                set best_arrival $arrival
-                set best_distance $distance
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } elseif {[is_clock_gate $inst]} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                } elseif {![[$inst getMaster] isBlock]} {
+                    lappend sinks $load
+                }
             }
         }
-        if {$best eq ""} {
-            error "macro_clocks.tcl: no clock buffer with a free output for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-        $iterm connect [$best getNet]
-        puts [format "macro clocks: %-48s target %.3f ns, %s at %.3f ns, %.0f um" \
-                  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $target [[$best getInst] getName] $best_arrival $best_distance]
+        set nets $next
     }
+    return $sinks
 }
 
 # The tree builder leaves small gated nets on one buffer, which can exceed

@@ -25,12 +25,11 @@ sdc  = ["constraints/guthrie_pdu.sdc"]
 # ---------------------------------------------------------------------------
 
 # The supply taps that the chip's top fixes: 30 x 30 um TopMetal2 pins
-# centred 15 um inside the die edge (die 2,805.60 x 1,890.00 um until the
-# outline is fixed at RTL freeze)
+# centred 15 um inside the die edge of 2,870.88 x 1,935.36 um
 [power]
-sources.VDD = [["TopMetal2", 876.75, 15.00], ["TopMetal2", 876.75, 1875.00], ["TopMetal2", 1928.85, 15.00], ["TopMetal2", 1928.85, 1875.00]]
+sources.VDD = [["TopMetal2", 897.15, 15.00], ["TopMetal2", 897.15, 1920.36], ["TopMetal2", 1973.73, 15.00], ["TopMetal2", 1973.73, 1920.36]]
 sources.VDD_SW = [["TopMetal2", 60.00, 15.00], ["TopMetal2", 180.00, 15.00], ["TopMetal2", 300.00, 15.00], ["TopMetal2", 420.00, 15.00]]
-sources.VSS = [["TopMetal2", 240.00, 15.00], ["TopMetal2", 350.70, 1875.00], ["TopMetal2", 1402.80, 15.00], ["TopMetal2", 1402.80, 1875.00], ["TopMetal2", 2454.90, 15.00], ["TopMetal2", 2454.90, 1875.00]]
+sources.VSS = [["TopMetal2", 240.00, 15.00], ["TopMetal2", 358.86, 1920.36], ["TopMetal2", 1435.44, 15.00], ["TopMetal2", 1435.44, 1920.36], ["TopMetal2", 2512.02, 15.00], ["TopMetal2", 2512.02, 1920.36]]
 
 # ---------------------------------------------------------------------------
 # Files

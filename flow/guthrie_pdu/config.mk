@@ -58,13 +58,11 @@ export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fa
 export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
                               $(LANE_VIEWS)/pdu_lane_typ.lib
 
-# Floorplan: a trial core of 2,745 x 1,830 um (3:2) in whole sites and rows,
-# with a 30.24 um margin for the supply taps. The plan's 2,620 x 1,750 um
-# reached 58% after placement repair, and timing-driven placement adds about
-# 1.5% of cell area, against the 56% target, so the core stays enlarged
-# until the outline is fixed at RTL freeze.
-export CORE_SITES  = 5719
-export CORE_ROWS   = 484
+# Floorplan: the core fixed at RTL freeze, 2,810.40 x 1,874.88 um (3:2) in
+# whole sites and rows, holds every level's cells after the tree and repair
+# and all macros at 56%. A 30.24 um margin holds the supply taps.
+export CORE_SITES  = 5855
+export CORE_ROWS   = 496
 export CORE_MARGIN_SITES = 63
 export CORE_MARGIN_ROWS  = 8
 
@@ -92,6 +90,10 @@ export CTS_BUF_DISTANCE     = 250
 # since their read path binds and their inputs have slack to spare.
 export CTS_MACRO_RADIUS = 200
 export CTS_MACRO_LEAD   = pdu_lane 1.17 RM_IHPSG13_* 0.30
+
+# The clock gates are hung the same way, each with its own tree's latency
+# as its lead
+export CTS_GATE_SCRIPT  = $(FLOW_DIR)/gate_clocks.tcl
 
 # Timing repair after the tree and at global route. Slews are held to
 # Liberty's limit: the lane's 0.40 ns target put 9,865 buffers into the

@@ -1,0 +1,335 @@
+# ============================================================================
+# eco.tcl
+# Timing, slew and antenna repair on the routed top
+# ============================================================================
+
+set ::clock_tree_built 1
+set stage_input $::env(LEVEL_DIR)/detail_route.odb
+set keep_test_controls 1
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/tracks.tcl
+
+# test_mode stays at its functional value. Left free, it opens paths that
+# no sign-off mode times (pm_clamp_enable into the arbiter, 1.8 ns worse
+# than any real path), and repair spends itself there. The scan enable is
+# left free so that the shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+
+set level_dir $::env(LEVEL_DIR)
+set block     [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+# sta::max_fanout_violation_count crashes once the SPEF is read, so the
+# violators are counted from the report
+proc violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
+
+proc report_figures {label} {
+    set setup     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set tns       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
+    set hold_slow [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]
+    set hold_fast [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    puts [format "eco %-8s setup %.3f tns %.3f hold %.3f / %.3f slew %d cap %d fanout %d" \
+              $label $setup $tns $hold_slow $hold_fast [violators -max_slew] \
+              [violators -max_capacitance] [violators -max_fanout]]
+}
+
+# Master, origin and orientation of every cell, by name
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+# Sorted pins of every routed net, by name
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+proc changed_cells {block places} {
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set place [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $places $name] || [dict get $places $name] ne $place} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# Only new, resized and moved cells are legalized. The rest are locked so
+# that their wiring stays valid.
+proc legalize_changed {block places} {
+    set changed [changed_cells $block $places]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco legalizing [dict size $changed] cells, [llength $locked] locked"
+    if {[dict size $changed] > 0} {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return [dict size $changed]
+}
+
+# A net keeps its wiring only if its pins and their cells are unchanged
+proc destroy_changed_wires {block places pins} {
+    set changed [changed_cells $block $places]
+    set count 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set name  [$net getName]
+        set moved [expr {![dict exists $pins $name]}]
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst_name [[$iterm getInst] getName]
+            lappend terms $inst_name/[[$iterm getMTerm] getName]
+            if {[dict exists $changed $inst_name]} {
+                set moved 1
+            }
+        }
+        if {$moved || [lsort $terms] ne [dict get $pins $name]} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    puts "eco destroyed the wiring of $count nets"
+}
+
+proc destroy_cell_wires {block inst_names} {
+    foreach inst_name $inst_names {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+
+proc add_diodes {block} {
+    set places [cell_places $block]
+    set pins   [net_pins $block]
+    repair_antennas -iterations 1 -ratio_margin 10
+    set count [legalize_changed $block $places]
+    if {$count > 0} {
+        destroy_changed_wires $block $places $pins
+    }
+    return $count
+}
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the change did not touch. The wiring of that pin's cell is destroyed
+# and the route is run again, once.
+proc route_eco {block level_dir name} {
+    set route_args [list \
+        -output_drc $level_dir/${name}_drc.rpt \
+        -output_maze $level_dir/${name}_maze.log \
+        -droute_end_iter 64 \
+        -verbose 1]
+    if {![catch {detailed_route {*}$route_args} message]} {
+        return
+    }
+    set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    set cells {}
+    if {[file exists $log]} {
+        set stream [open $log]
+        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+            lappend cells [file dirname $pin]
+        }
+        close $stream
+    }
+    if {[llength $cells] == 0} {
+        error "eco.tcl: detailed route failed: $message"
+    }
+    puts "eco rerouting the nets of [lsort -unique $cells]"
+    destroy_cell_wires $block [lsort -unique $cells]
+    detailed_route {*}$route_args
+}
+
+proc route_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    return $count
+}
+
+proc unrouted_nets {block} {
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extraction rewrites the wiring that it reads, and the router then stops
+# on non-orthogonal wires (DRT-1010). The routed database is therefore
+# extracted by a session of its own, as in the final stage, and this one
+# reads the result.
+file mkdir $level_dir/eco_parasitics
+set extract [open $level_dir/eco_parasitics/extract.tcl w]
+puts $extract [join [list \
+    "set ::clock_tree_built 1" \
+    "set stage_input $stage_input" \
+    "source $::env(FLOW_DIR)/load.tcl" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules" \
+    "write_spef $level_dir/eco_parasitics/typ.spef"] \n]
+close $extract
+exec $::env(OPENROAD_EXE) -exit -no_init -threads 4 -no_splash $level_dir/eco_parasitics/extract.tcl \
+    > $level_dir/eco_parasitics/extract.log 2>@1
+
+set nominal [open $level_dir/eco_parasitics/typ.spef]
+set text [read $nominal]
+close $nominal
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef [open $level_dir/eco_parasitics/$corner.spef w]
+    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $spef
+    read_spef -corner $corner $level_dir/eco_parasitics/$corner.spef
+}
+unset text
+
+report_figures routed
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -group_path_count 10 -format end
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set places [cell_places $block]
+set pins   [net_pins $block]
+
+global_route -start_incremental
+
+# Nets that repair adds or changes are estimated from placement, the rest
+# keep their extracted parasitics. Estimates from the stored guides stop
+# repair_design where a guide misses a pin (RSZ-0074).
+est::set_parasitics_src placement
+
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+if {[info exists ::env(REPAIR_MAX_TRANSITION)]} {
+    set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
+}
+repair_design -slew_margin 20 -cap_margin 20
+report_figures design
+
+# Removing a buffer merges two routed nets, which the incremental global
+# route cannot do on stored guides (GRT-0703)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+report_figures setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_figures hold
+
+# Sizing for setup and the hold buffers leave a few new slew and load misses
+repair_design -slew_margin 20 -cap_margin 20
+report_figures design
+
+legalize_changed $block $places
+destroy_changed_wires $block $places $pins
+global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
+report_figures placed
+report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -corner fast -format end
+
+# Nets that broke the antenna rule before the change get their diodes now,
+# so that one detailed route serves both
+add_diodes $block
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+route_eco $block $level_dir eco_route
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+set round 0
+while {[check_antennas -report_file $level_dir/eco_antenna_$round.rpt] > 0 && $round < 3} {
+    if {[add_diodes $block] == 0} {
+        break
+    }
+    incr round
+    route_eco $block $level_dir eco_route_$round
+}
+set antennas [check_antennas -report_file $level_dir/eco_antenna.rpt]
+
+# ----------------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FLOW_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set drc_report $level_dir/eco_route[expr {$round > 0 ? "_$round" : ""}]_drc.rpt
+set violations [route_violations $drc_report]
+set unrouted   [unrouted_nets $block]
+
+report_design_area
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_figures final
+puts "eco route violations $violations unrouted $unrouted antennas $antennas rounds $round"
+
+# A failed route is kept for inspection under its own name
+if {$violations > 0 || $unrouted > 0} {
+    write_db $level_dir/eco_failed.odb
+    error "eco.tcl: detailed route left $violations violations and $unrouted unrouted nets"
+}
+write_db $level_dir/eco.odb
