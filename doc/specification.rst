@@ -37,7 +37,7 @@ planned unless its table names the run that measured it.
    Decision latency             8 edges, limit 10
    SRAM macros                  12
    Standard cells               about 38,000 after synthesis (corrected from 32,000), about 9,000 of them in the lanes
-   Core outline                 about 2,620 x 1,750 um at 56% utilization
+   Core outline                 2,810.40 x 1,874.88 um (die 2,870.88 x 1,935.36 um), fixed at RTL freeze
    Static IR drop               24 mV (2%) per rail at 1.25 times the peak workload's power
    ===========================  ============================================================
 
@@ -960,8 +960,8 @@ sites and rows this is 2,810.40 x 1,874.88 um (5,855 sites by 496 rows,
 55.96%), and with the 30.24 um margin for the supply taps the die is
 2,870.88 x 1,935.36 um. The trial core holds the same cells at 58.7%.
 Counted with the lanes' outlines instead of their cells, the trial core is
-at 68.3%. The next pass moves to this outline, with the power sources moved
-with the die.
+at 68.3%. The flow uses this outline from a61653b on, with the supply taps
+and the sign-off power sources moved with the die edge.
 
 10 Clocking
 ===========

@@ -33,3 +33,9 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-23-top-macro-clocks (route3 global route),global_route,-1.645,-282.086,-0.339,0,,3466565
 2026-12-23-top-first-route (route3),final,-1.668,-168.800,-0.226,0,0,3466565
 2026-12-23-top-first-route (route3 placement),detail_place,0.036,0.000,-0.277,,,
+2026-12-23-top-gate-clocks (route3 placement tree trial),cts,-2.000,,-0.744,,,
+2026-12-23-top-eco-outline (route3 with ECO),final,-1.073,-67.630,0.020,0,0,3477346
+2026-12-23-top-eco-outline (route4 placement),detail_place,-0.139,-1.158,-0.277,,,
+2026-12-23-top-eco-outline (route4 tree),cts,-0.574,-16.147,-0.078,,,3413864
+2026-12-23-top-eco-outline (route4 global route),global_route,-2.964,-120.476,-0.609,0,,3419832
+2026-12-23-top-eco-outline (route4),final,-1.771,-55.850,,0,,3433429

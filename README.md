@@ -7,23 +7,33 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Routed top level (run route3, RTL a6ae1ec): the four lanes in the west column, the three SRAM sandwiches with their streets, the output column on the east](runs/guthrie_pdu_routed.png)
+![Routed top level (run route4, RTL a6ae1ec on the flow of a61653b, core 2,810.40 x 1,874.88 um): the four lanes in the west column, the three SRAM sandwiches with their streets, the output column on the east](runs/guthrie_pdu_routed.png)
 
 The design is not signed off. The lane partition is routed to GDS and its
-whole sign-off run passes. The top level is routed to GDS without a
-detailed-route violation and its whole sign-off run has been made, but it
-misses setup by 1.67 ns and hold by 0.23 ns, and some slew, capacitance,
-clock and antenna limits (`signoff/pending`). The RTL is frozen at a6ae1ec.
+whole sign-off run passes. The top level is routed to GDS on the outline
+fixed at RTL freeze, with its clock gates and macros hung on the register
+tree by target arrival and an ECO stage on the extracted routed database.
+It meets hold at every corner but misses setup by about 1.1 to 1.8 ns, and
+some slew, capacitance, clock-slew and antenna limits (`signoff/pending`).
+The RTL is frozen at a6ae1ec.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, on the commit
-given there. Placed figures are at the slow corner (1.08 V, 125 C) with 5%
-derate, 250 ps of setup uncertainty, ideal clocks and placement parasitics.
-Figures of the sign-off runs are with extracted parasitics and propagated
-clocks. Run route3 is the RTL of a6ae1ec taken from synthesis to GDS with
-the flow of 4680d9c less its clock fanout split (the GDS merge of 2557815),
-and run route2 is the RTL of 2f4ada3 on the same flow.
+The figures below come from the runs named in the last column. Placed
+figures are at the slow corner (1.08 V, 125 C) with 5% derate, 250 ps of
+setup uncertainty, ideal clocks and placement parasitics. Figures of the
+sign-off runs are with extracted parasitics and propagated clocks. The runs
+of the top all carry the RTL of a6ae1ec:
+
+- route3: the flow of 4680d9c on the trial core of 2,745.12 x 1,829.52 um
+  (run record "First routed top level").
+- route3 with ECO: route3's detailed route through the ECO stage of a61653b
+  (run record "ECO stage and the top on the fixed outline"), with a whole
+  sign-off run recorded in `runs/signoff.csv`.
+- route4: the flow of a61653b from synthesis on the fixed core of 2,810.40 x
+  1,874.88 um, with the sign-off checks of the routed layout (every check
+  but DRC, the gate-level bench and the RTL checks, which route3 with ECO
+  passes on the same RTL).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -32,28 +42,29 @@ and run route2 is the RTL of 2f4ada3 on the same flow.
 | Decision latency | at most 10 edges | 8 | bench `latency`, a6ae1ec |
 | Bench runs passing | 10 of 10 | 10 of 10 | `make bench`, a6ae1ec |
 | Mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 30 / 19 | `make mutants`, a6ae1ec |
-| Mutants caught, lane (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | lane sign-off run, 4680d9c |
+| Mutants caught, lane (all / control) | 26 of 30 / 14 of 20 | 30 / 20 | lane sign-off run, a61653b |
 | Coverage, top (lines / branches) | 90% / 90% | 99.6% / 98.8% | `make mutants`, a6ae1ec |
-| Cells, top level (flow synthesis, no buffers or ties) | at most 36,000 (1.5 x 24,000) | 41,104 | top sign-off run route3, a6ae1ec |
+| Cells, top level (flow synthesis, no buffers or ties) | at most 36,000 (1.5 x 24,000) | 41,104 | top sign-off run, route3 with ECO |
 | Cells, all levels (Yosys, no buffers or ties) | 32,000 planned | 38,082 | `scripts/count_cells.sh 2`, a2c51e4 |
 | `DESC_FIFO_DEPTH` | 2 to 8 | 2 | chosen from the count above |
-| Lane sign-off (every check, both modes, three corners) | SIGNOFF PASS | SIGNOFF PASS | `make lane-signoff`, afea8db, and again on 4680d9c |
-| Lane setup slack, `func`, slow / typical / fast | 0 ns | +0.166 / +1.159 / +1.429 | lane sign-off run, 4680d9c |
-| Lane hold slack, `func`, slow / typical / fast | 0 ns | +0.190 / +0.108 / +0.047 | lane sign-off run, 4680d9c |
-| Lane DRC / LVS | 0 / 0 | 0 / 0 | lane sign-off run, 4680d9c |
+| Lane sign-off (every check, both modes, three corners) | SIGNOFF PASS | SIGNOFF PASS | `make lane-signoff`, a61653b |
+| Lane setup slack, `func`, slow / typical / fast | 0 ns | +0.166 / +1.159 / +1.429 | lane sign-off run, 4680d9c (same layout) |
+| Lane hold slack, `func`, slow / typical / fast | 0 ns | +0.190 / +0.108 / +0.047 | lane sign-off run, 4680d9c (same layout) |
+| Lane DRC / LVS | 0 / 0 | 0 / 0 | lane sign-off run, a61653b |
 | Lane static IR drop, VDD / VSS | 0.5% share | 0.039% / 0.049% | lane sign-off run, afea8db |
-| Top placed setup slack, `func` / `shift` | -0.40 ns / 0 ns | +0.083 / +1.270; +0.036 / +1.738 | placements of a6ae1ec on the flows of 3583974 and 4680d9c (route3) |
-| Top setup slack after the tree, flow mode | 0 ns | -1.516 (route2), -2.125 (route3) | `flow/cts.tcl`, 4680d9c |
-| Top global route overflow | 0 | 0 / 0 | route2, route3 |
-| Top detailed-route violations | 0 | 0 / 0 | route2, route3 |
-| Top setup slack, `func` and `sw_off`, slow | 0 ns | -1.668 (TNS -168.8) | top sign-off run route3, a6ae1ec |
-| Top hold slack, every mode, slow / typical / fast | 0 ns | -0.226 / -0.191 / -0.172 | top sign-off run route3, a6ae1ec |
-| Top DRC / LVS | 0 / 0 | DRC 0 (route2); LVS 0, every pin and port on its net (route3) | top sign-off runs route2, 2f4ada3, and route3, a6ae1ec (route3's DRC deck was still running at this commit) |
-| Top static IR drop, VDD / VDD_SW / VSS | 1.1% share | 0.70% / 0.31% / 0.66% | top sign-off run route3, a6ae1ec |
-| Top utilization (all levels' cells and SRAMs over the trial core) | 56% | 58.7% after the tree | route3 tree, a6ae1ec |
-| Flat timing across both levels, `func` slow | 0 ns | no figure: the script refuses 1,100 clamp nets without parasitics | `make sta` on route3, a6ae1ec |
-| Utilization, all levels' cells and SRAMs, routed | 56% | 59.45% on the trial core | `make sta` on route3, a6ae1ec |
-| Scan shift, four-state reset, domain-off on the final netlists | pass | pass / pass / pass (8,512 bits, 404 cycles, 98 commands) | `make sim` on route3, a6ae1ec |
+| Top placed setup slack, `func` / `shift` | -0.40 ns / 0 ns | -0.139 / +1.120 | route4 placement |
+| Top setup slack, `func` and `sw_off`, slow | 0 ns | -1.073 (TNS -67.6, 163 endpoints); -1.771 (TNS -55.9, 158 endpoints) | route3 with ECO; route4 |
+| Top setup slack, `func`, typical / fast | 0 ns | +1.322 / +2.213 | route3 with ECO |
+| Top hold slack, every mode, slow / typical / fast | 0 ns | +0.020 / +0.072 / +0.036 | route3 with ECO |
+| Top hold slack, every mode | 0 ns | met at every corner | route4 |
+| Top global route overflow / detailed-route violations | 0 / 0 | 0 / 0 | route3, route4 |
+| Top DRC | 0 | 0 | route3 with ECO |
+| Top LVS | 0 | 13 of 14 items pass; the lane's GDS was not judged by its own run at the time | route3 with ECO |
+| Top static IR drop, VDD / VDD_SW / VSS | 1.1% share | 0.658% / 0.00% / 0.588% | route3 with ECO |
+| Top antenna nets | 0 | 1 / 1 | route3 with ECO; route4 |
+| Top slew / capacitance pins over Liberty's limits, slow | 0 / 0 | 2 / 6; 25 / 12 | route3 with ECO; route4 |
+| Flat timing across both levels, `func`, slow / typical / fast | 0 ns | setup -1.070 / +1.056 / +1.996, hold +0.020 / -0.036 / -0.118 | `make sta` on route3 with ECO |
+| Scan shift, four-state reset, domain-off on the final netlists | pass | pass / pass / pass (404 cycles, 98 commands) | `make sim` on route3 with ECO |
 
 ## Closed and open
 
@@ -63,7 +74,7 @@ Closed:
   after the tree and repair and the outline that they ask for are in
   section 9.1 of the specification: 2,948,765 um2 of cells and SRAMs in
   all, a core of 2,810.40 x 1,874.88 um and a die of 2,870.88 x
-  1,935.36 um at 56%.
+  1,935.36 um at 56%. The flow uses that outline from a61653b on.
 - The self-checking testbench with its reference model, ten runs, every
   design review finding and every counterexample of the sequencer models
   covered by a named test. Every surviving mutant but one is answered; the
@@ -72,45 +83,41 @@ Closed:
   opens, but the sign-off command's proof does not finish on it.
 - Murphi models of the sequencer's ordering rules (`make model` passes on
   a6ae1ec).
-- Placed timing of both levels within 0.40 ns of the period (run record
-  "Sequencer decision stage rework").
 - The lane partition: Metal5-only grid under the top's TopMetal1 straps,
   scan chains of 212 and 213 flops, clock tree, routing, GDS, views per
   corner, and SIGNOFF PASS in both modes at all three corners.
-- The top level's first full pass: clock tree with the macros' clock pins
-  hung by target arrival, global route without overflow, detailed route
-  without violation, GDS with the SRAMs and lanes merged, and a whole
-  sign-off run (run records "Top clock tree with macro clocks hung" and
-  "First routed top level").
+- The top level's full pass: clock tree with gates and macros hung by
+  target arrival (run record "Top clock gates hung by target arrival"),
+  global route without overflow, detailed route without violation, the
+  ECO stage, GDS with the SRAMs and lanes merged, and a whole recorded
+  sign-off run in which DRC, the gate-level bench, IR, equivalence,
+  crossings, routing and hold pass (run record "ECO stage and the top on
+  the fixed outline").
 - The project's own checks (`make sim`, `make sta`), each seen to fail on a
-  bad input. Scan shift, the four-state reset and the domain-off
-  simulation pass on the final netlists of route2 and route3.
+  bad input. Flat timing and clock skew now read the routed top. Scan
+  shift, the four-state reset and the domain-off simulation pass on the
+  final netlists.
 - The UPF of both domains (`power/guthrie_pdu.upf`). OpenROAD's `read_upf`
   reads its domains and isolation strategy; no tool here reads its supply
   states and power state table.
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Setup of the routed top: -1.668 ns at slow in `func` and `sw_off`, 313
-  endpoints, worst from the task table's collision flag into the locator's
-  ITT match. Setup reads about 0.5 ns worse routed than placed.
-- Hold of the routed top: -0.226 ns at slow and -0.172 at fast, 81 to 145
-  endpoints, on scan data inputs and SRAM data inputs. No ECO stage exists
-  yet.
-- Electrical limits: 21 pins over Liberty's slew limit and 38 over its
-  capacitance limit at slow, and one clock buffer of a small gated net at
-  fanout 16. The tree stage now splits such nets; route3 was built before.
-- Clocks and antennas: port skew and clock slew limits (run record "First
-  routed top level"), and 56 nets over the antenna ratio after detailed
-  route, which has no antenna repair after it yet.
-- The outline for 56% is computed but not yet applied; the trial core holds
-  the design at 58.7% after the tree and 59.45% routed.
-- Flat timing and clock skew across both levels: the scripts refuse the
-  routed top, because 1,100 nets of the clamps, named through an escaped
-  hierarchy separator in the sign-off netlist, find no parasitics in its
-  SPEF. The IR sum waits for route3's whole run.
-- The DRC deck on route3's GDS and its gate-level bench had not ended at
-  this commit. On route2's GDS the deck found nothing, and route2's final
-  netlist passed the gate-level bench.
+- Setup of the routed top: -1.073 ns at slow in `func` and `sw_off` (route3
+  with ECO, from the control SRAM's read register into `d_task`) and
+  -1.771 ns on route4 (from the task table's collision flag into the
+  locator's ITT match). The ECO's own estimate on route4 was -0.432 ns, so
+  the repaired nets route longer than placement estimates them. A second
+  ECO pass on route3 reached -0.850 ns. The gated and ungated registers
+  still arrive up to 0.5 ns apart on some paths.
+- Electrical limits on route4: 25 pins over Liberty's slew limit and 12
+  over its capacitance limit at slow (worst the statistics SRAM's address
+  inputs at 1.16 ns); route3 with ECO has 2 and 6.
+- Clock slew at the typical corner over 150 ps on register clock pins, and
+  one antenna net on each routed top.
+- The top's LVS and levels checks on route3 with ECO found the lane's GDS
+  not judged by its own run, because the lane's GDS was written again with
+  a new time stamp after that run; the lane's run was made again on it and
+  passes. Route4 has not had DRC or the gate-level bench yet.
 - Size: the top level's flow synthesis gives 41,104 logic cells against the
   36,000 that the size check allows.
 - Throughput when one session's consecutive commands reach the sequencer out
@@ -154,7 +161,7 @@ targets:
 | `make mutants` | Mutant and coverage checks of both levels |
 | `make model` | Murphi model checks (needs `rumur`), outside CI |
 | `make model-faults` | Each wrong rule of the models must be caught |
-| `make flow` | The lane to GDS and views, the top through routing to GDS |
+| `make flow` | The lane to GDS and views, the top through routing, the ECO stage and GDS |
 | `make lane-signoff` | The lane's whole sign-off run on its routed database |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each, then `sim` and `sta` on the final netlists (hours) |
 | `make sim` | Gate-level scan shift, four-state reset and domain-off simulations (Icarus) |
