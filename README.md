@@ -64,6 +64,10 @@ of the top all carry the RTL of a6ae1ec:
 | Top antenna nets | 0 | 1 / 1 | route3 with ECO; route4 |
 | Top slew / capacitance pins over Liberty's limits, slow | 0 / 0 | 2 / 6; 25 / 12 | route3 with ECO; route4 |
 | Flat timing across both levels, `func`, slow / typical / fast | 0 ns | setup -1.070 / +1.056 / +1.996, hold +0.020 / -0.036 / -0.118 | `make sta` on route3 with ECO |
+| Clock insertion across both levels, slow (top registers / SRAM pins / lane registers) | none set | 3.03 to 5.11 / 3.04 to 3.55 / 2.72 to 3.81 ns | `make sta` on route3 with ECO |
+| Clock slew at register pins, typical | 150 ps | 329 ps on 42 pins; 430 ps on 46 | route4; route3 with ECO |
+| Utilization, all levels' cells and SRAMs over the core | 56% | 56.04% (fixed core); 59.67% (trial core) | `make sta-utilization` on route4; `make sta` on route3 with ECO |
+| Static IR drop summed over both levels at 1.25 times the power, VDD / VDD_SW / VSS | 2% | 0.872% / 0.049% / 0.796% | `make sta` on route3 with ECO |
 | Scan shift, four-state reset, domain-off on the final netlists | pass | pass / pass / pass (404 cycles, 98 commands) | `make sim` on route3 with ECO |
 
 ## Closed and open
@@ -114,6 +118,8 @@ Open (each miss stands in `signoff/pending` with its figure):
   inputs at 1.16 ns); route3 with ECO has 2 and 6.
 - Clock slew at the typical corner over 150 ps on register clock pins, and
   one antenna net on each routed top.
+- Utilization of route4: 56.04% against 56%, the ECO stage's buffers and
+  diodes being the excess.
 - The top's LVS and levels checks on route3 with ECO found the lane's GDS
   not judged by its own run, because the lane's GDS was written again with
   a new time stamp after that run; the lane's run was made again on it and
