@@ -56,11 +56,12 @@ of the top all carry the RTL of a6ae1ec:
 | Top setup slack, `func` and `sw_off`, slow | 0 ns | -1.073 (TNS -67.6, 163 endpoints); -1.771 (TNS -55.9, 158 endpoints) | route3 with ECO; route4 |
 | Top setup slack, `func`, typical / fast | 0 ns | +1.322 / +2.213 | route3 with ECO |
 | Top hold slack, every mode, slow / typical / fast | 0 ns | +0.020 / +0.072 / +0.036 | route3 with ECO |
-| Top hold slack, every mode | 0 ns | met at every corner | route4 |
+| Top hold slack, every mode, slow / typical / fast | 0 ns | +0.042 / +0.050 / +0.009 | route4 |
+| Top setup slack, `func`, typical / fast; `shift`, slow | 0 ns | +1.590 / +2.371; +0.573 | route4 |
 | Top global route overflow / detailed-route violations | 0 / 0 | 0 / 0 | route3, route4 |
 | Top DRC | 0 | 0 | route3 with ECO |
-| Top LVS | 0 | 13 of 14 items pass; the lane's GDS was not judged by its own run at the time | route3 with ECO |
-| Top static IR drop, VDD / VDD_SW / VSS | 1.1% share | 0.658% / 0.00% / 0.588% | route3 with ECO |
+| Top LVS | 0 | 13 of 13 items pass, with the lane's GDS judged by its own run | route4 |
+| Top static IR drop, VDD / VDD_SW / VSS | 1.1% share | 0.628% / 0.309% / 0.696%; 0.658% / 0.00% / 0.588% | route4; route3 with ECO |
 | Top antenna nets | 0 | 1 / 1 | route3 with ECO; route4 |
 | Top slew / capacitance pins over Liberty's limits, slow | 0 / 0 | 2 / 6; 25 / 12 | route3 with ECO; route4 |
 | Flat timing across both levels, `func`, slow / typical / fast | 0 ns | setup -1.070 / +1.056 / +1.996, hold +0.020 / -0.036 / -0.118 | `make sta` on route3 with ECO |
@@ -123,7 +124,8 @@ Open (each miss stands in `signoff/pending` with its figure):
 - The top's LVS and levels checks on route3 with ECO found the lane's GDS
   not judged by its own run, because the lane's GDS was written again with
   a new time stamp after that run; the lane's run was made again on it and
-  passes. Route4 has not had DRC or the gate-level bench yet.
+  passes, and route4's LVS and levels checks pass with it. Route4 has not
+  had DRC or the gate-level bench yet.
 - Size: the top level's flow synthesis gives 41,104 logic cells against the
   36,000 that the size check allows.
 - Throughput when one session's consecutive commands reach the sequencer out
