@@ -211,101 +211,149 @@ proc unrouted_nets {block} {
 # Extraction rewrites the wiring that it reads, and the router then stops
 # on non-orthogonal wires (DRT-1010). The routed database is therefore
 # extracted by a session of its own, as in the final stage, and this one
-# reads the result.
-file mkdir $level_dir/eco_parasitics
-set extract [open $level_dir/eco_parasitics/extract.tcl w]
-puts $extract [join [list \
-    "set ::clock_tree_built 1" \
-    "set stage_input $stage_input" \
-    "source $::env(FLOW_DIR)/load.tcl" \
-    "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules" \
-    "write_spef $level_dir/eco_parasitics/typ.spef"] \n]
-close $extract
-exec $::env(OPENROAD_EXE) -exit -no_init -threads 4 -no_splash $level_dir/eco_parasitics/extract.tcl \
-    > $level_dir/eco_parasitics/extract.log 2>@1
-
-set nominal [open $level_dir/eco_parasitics/typ.spef]
-set text [read $nominal]
-close $nominal
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef [open $level_dir/eco_parasitics/$corner.spef w]
-    puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $spef
-    read_spef -corner $corner $level_dir/eco_parasitics/$corner.spef
+# reads the result. Slow and fast take the nominal capacitance 12% above
+# and below it, as the final stage does.
+proc read_extracted {level_dir database} {
+    file mkdir $level_dir/eco_parasitics
+    set extract [open $level_dir/eco_parasitics/extract.tcl w]
+    puts $extract [join [list \
+        "set ::clock_tree_built 1" \
+        "set stage_input $database" \
+        "source $::env(FLOW_DIR)/load.tcl" \
+        "define_process_corner -ext_model_index 0 X" \
+        "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules" \
+        "write_spef $level_dir/eco_parasitics/typ.spef"] \n]
+    close $extract
+    file delete -force $level_dir/eco_parasitics/typ.spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads 4 -no_splash $level_dir/eco_parasitics/extract.tcl \
+        > $level_dir/eco_parasitics/extract.log 2>@1
+    set nominal [open $level_dir/eco_parasitics/typ.spef]
+    set text [read $nominal]
+    close $nominal
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set spef [open $level_dir/eco_parasitics/$corner.spef w]
+        puts -nonewline $spef [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $spef
+        read_spef -corner $corner $level_dir/eco_parasitics/$corner.spef
+    }
 }
-unset text
 
-report_figures routed
-report_checks -path_delay max -corner slow -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -corner fast -group_path_count 10 -format end
-report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+proc report_paths {} {
+    report_checks -path_delay max -corner slow -group_path_count 10 -format end
+    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -corner fast -group_path_count 10 -format end
+    report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 3
+}
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-remove_fillers
-set places [cell_places $block]
-set pins   [net_pins $block]
-
-global_route -start_incremental
+proc eco_worst {scene min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $min_max]]
+}
 
 # Nets that repair adds or changes are estimated from placement, the rest
-# keep their extracted parasitics. Estimates from the stored guides stop
-# repair_design where a guide misses a pin (RSZ-0074).
-est::set_parasitics_src placement
+# keep their extracted parasitics. Estimates from global routes stop
+# repair (RSZ-0074, a route that reaches one pin of several), so they are
+# not used. The estimate takes resistance and capacitance per micron of
+# the routed top's own extraction (route4: two-pin nets over 100 um carry
+# 1.0 ohm and 0.191 fF a micron of their bounding box at the nominal
+# corner), in place of the kit's 2.07 ohm and 0.173 fF, with the same 12%
+# on capacitance at slow and fast as the extracted parasitics.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set_wire_rc -corner $corner -signal -resistance 1.0e-3 -capacitance [expr {1.91e-4 * $scale}]
+}
 
+read_extracted $level_dir $stage_input
+report_figures routed
+report_paths
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+# A round repairs on the extracted parasitics, routes the changed nets and
+# extracts again. Nets that repair changes are estimated as straight
+# Steiner trees, but the SRAMs block Metal1 to Metal4, so a net that
+# crosses an SRAM sandwich routes round it and comes back longer than its
+# estimate. The next round sees those nets as routed. Rounds stop when
+# setup and hold are met, when a round gains less than 20 ps of setup, or
+# after ECO_ROUNDS rounds.
+remove_fillers
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 if {[info exists ::env(REPAIR_MAX_TRANSITION)]} {
     set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 }
-repair_design -slew_margin 20 -cap_margin 20
-report_figures design
+set eco_round 0
+set antennas 0
+set drc_report ""
+set last_setup [eco_worst slow max]
+while {1} {
+    incr eco_round
+    set places [cell_places $block]
+    set pins   [net_pins $block]
 
-# Removing a buffer merges two routed nets, which the incremental global
-# route cannot do on stored guides (GRT-0703)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
-report_figures setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-report_figures hold
+    global_route -start_incremental
+    est::set_parasitics_src placement
 
-# Sizing for setup and the hold buffers leave a few new slew and load misses
-repair_design -slew_margin 20 -cap_margin 20
-report_figures design
+    repair_design -slew_margin 20 -cap_margin 20
+    report_figures design
 
-legalize_changed $block $places
-destroy_changed_wires $block $places $pins
-global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
-report_figures placed
-report_checks -path_delay max -corner slow -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -corner fast -format end
+    # Removing a buffer merges two routed nets, which the incremental global
+    # route cannot do on stored guides (GRT-0703)
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+    report_figures setup
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    report_figures hold
 
-# Nets that broke the antenna rule before the change get their diodes now,
-# so that one detailed route serves both
-add_diodes $block
+    # Sizing for setup and the hold buffers leave a few new slew and load misses
+    repair_design -slew_margin 20 -cap_margin 20
+    report_figures design
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
+    legalize_changed $block $places
+    destroy_changed_wires $block $places $pins
+    global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
+    report_figures placed
+    report_checks -path_delay max -corner slow -group_path_count 10 -format end
+    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -corner fast -format end
 
-route_eco $block $level_dir eco_route
+    # Nets that broke the antenna rule before the change get their diodes
+    # now, so that one detailed route serves both
+    add_diodes $block
 
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
+    # Detailed route, then up to three antenna rounds
+    set name eco_route_r$eco_round
+    route_eco $block $level_dir $name
+    set drc_report $level_dir/${name}_drc.rpt
+    set diode_round 0
+    while {[check_antennas -report_file $level_dir/${name}_antenna_$diode_round.rpt] > 0 && $diode_round < 3} {
+        if {[add_diodes $block] == 0} {
+            break
+        }
+        incr diode_round
+        route_eco $block $level_dir ${name}_$diode_round
+        set drc_report $level_dir/${name}_${diode_round}_drc.rpt
+    }
+    set antennas [check_antennas -report_file $level_dir/eco_antenna.rpt]
+    set violations [route_violations $drc_report]
+    if {$violations > 0} {
+        write_db $level_dir/eco_failed.odb
+        error "eco.tcl: round $eco_round's detailed route left $violations violations"
+    }
 
-set round 0
-while {[check_antennas -report_file $level_dir/eco_antenna_$round.rpt] > 0 && $round < 3} {
-    if {[add_diodes $block] == 0} {
+    # The round's result as extracted
+    write_db $level_dir/eco_round.odb
+    read_extracted $level_dir $level_dir/eco_round.odb
+    report_figures round$eco_round
+    report_paths
+    set setup [eco_worst slow max]
+    set hold  [expr {min([eco_worst slow min], [eco_worst fast min])}]
+    puts [format "eco round %d setup %.3f hold %.3f antennas %d" $eco_round $setup $hold $antennas]
+    if {($setup >= 0 && $hold >= 0) || $eco_round >= $max_rounds || $setup - $last_setup < 0.020} {
         break
     }
-    incr round
-    route_eco $block $level_dir eco_route_$round
+    set last_setup $setup
 }
-set antennas [check_antennas -report_file $level_dir/eco_antenna.rpt]
+file delete $level_dir/eco_round.odb
 
 # ----------------------------------------------------------------------------
 # Fill and checks
@@ -315,7 +363,6 @@ filler_placement $::env(FLOW_FILL_CELLS)
 global_connect
 check_placement -verbose
 
-set drc_report $level_dir/eco_route[expr {$round > 0 ? "_$round" : ""}]_drc.rpt
 set violations [route_violations $drc_report]
 set unrouted   [unrouted_nets $block]
 
@@ -325,7 +372,7 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_figures final
-puts "eco route violations $violations unrouted $unrouted antennas $antennas rounds $round"
+puts "eco route violations $violations unrouted $unrouted antennas $antennas rounds $eco_round"
 
 # A failed route is kept for inspection under its own name
 if {$violations > 0 || $unrouted > 0} {
