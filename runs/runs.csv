@@ -39,3 +39,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-23-top-eco-outline (route4 tree),cts,-0.574,-16.147,-0.078,,,3413864
 2026-12-23-top-eco-outline (route4 global route),global_route,-2.964,-120.476,-0.609,0,,3419832
 2026-12-23-top-eco-outline (route4),final,-1.771,-55.850,,0,,3433429
+2026-12-23-top-eco-rounds (route5 round 1),eco,-1.209,-34.655,0.007,0,,
+2026-12-23-top-eco-rounds (route5 round 2),eco,-0.618,-30.634,0.010,0,,
+2026-12-23-top-eco-rounds (route5),final,-0.601,-37.336,0.010,0,0,3437626

@@ -7,15 +7,17 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Routed top level (run route4, RTL a6ae1ec on the flow of a61653b, core 2,810.40 x 1,874.88 um): the four lanes in the west column, the three SRAM sandwiches with their streets, the output column on the east](runs/guthrie_pdu_routed.png)
+![Routed top level (run route5, RTL a6ae1ec, route4's detailed route through the ECO rounds of 600c69b, core 2,810.40 x 1,874.88 um): the four lanes in the west column, the three SRAM sandwiches with their streets, the output column on the east](runs/guthrie_pdu_routed.png)
 
 The design is not signed off. The lane partition is routed to GDS and its
 whole sign-off run passes. The top level is routed to GDS on the outline
 fixed at RTL freeze, with its clock gates and macros hung on the register
-tree by target arrival and an ECO stage on the extracted routed database.
-It meets hold at every corner but misses setup by about 1.1 to 1.8 ns, and
-some slew, capacitance, clock-slew and antenna limits (`signoff/pending`).
-The RTL is frozen at a6ae1ec.
+tree by target arrival and an ECO stage that repairs, reroutes and extracts
+the routed database in rounds. Route5, the latest, meets hold at every
+corner and misses setup at the slow corner by 0.601 ns in the sequencer's
+decision stage, with some slew, capacitance and clock-slew limits and
+utilization still over (`signoff/pending`). The RTL is frozen at a6ae1ec.
+The figures below are from commit 600c69b and earlier, as each row names.
 
 ## Targets and results
 
@@ -34,6 +36,9 @@ of the top all carry the RTL of a6ae1ec:
   1,874.88 um, with the sign-off checks of the routed layout (every check
   but DRC, the gate-level bench and the RTL checks, which route3 with ECO
   passes on the same RTL).
+- route5: route4's detailed route through the ECO stage in rounds of
+  600c69b and the final stage (run record "ECO rounds on the routed top
+  (route5)"), with a whole sign-off run recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -53,23 +58,25 @@ of the top all carry the RTL of a6ae1ec:
 | Lane DRC / LVS | 0 / 0 | 0 / 0 | lane sign-off run, a61653b |
 | Lane static IR drop, VDD / VSS | 0.5% share | 0.039% / 0.049% | lane sign-off run, afea8db |
 | Top placed setup slack, `func` / `shift` | -0.40 ns / 0 ns | -0.139 / +1.120 | route4 placement |
-| Top setup slack, `func` and `sw_off`, slow | 0 ns | -1.073 (TNS -67.6, 163 endpoints); -1.771 (TNS -55.9, 158 endpoints) | route3 with ECO; route4 |
+| Top setup slack, `func` and `sw_off`, slow | 0 ns | -0.601 (TNS -37.3, 80 endpoints); -1.073 (TNS -67.6, 163 endpoints); -1.771 (TNS -55.9, 158 endpoints) | route5; route3 with ECO; route4 |
+| Top setup slack, `func`, typical / fast; `shift`, slow | 0 ns | +1.595 / +2.375; +0.718 | route5 |
+| Top hold slack, every mode, slow / typical / fast | 0 ns | +0.054 / +0.050 / +0.010 | route5 |
 | Top setup slack, `func`, typical / fast | 0 ns | +1.322 / +2.213 | route3 with ECO |
 | Top hold slack, every mode, slow / typical / fast | 0 ns | +0.020 / +0.072 / +0.036 | route3 with ECO |
 | Top hold slack, every mode, slow / typical / fast | 0 ns | +0.042 / +0.050 / +0.009 | route4 |
 | Top setup slack, `func`, typical / fast; `shift`, slow | 0 ns | +1.590 / +2.371; +0.573 | route4 |
-| Top global route overflow / detailed-route violations | 0 / 0 | 0 / 0 | route3, route4 |
-| Top DRC | 0 | 0 | route3 with ECO |
-| Top LVS | 0 | 13 of 13 items pass, with the lane's GDS judged by its own run | route4 |
-| Top static IR drop, VDD / VDD_SW / VSS | 1.1% share | 0.628% / 0.309% / 0.696%; 0.658% / 0.00% / 0.588% | route4; route3 with ECO |
-| Top antenna nets | 0 | 1 / 1 | route3 with ECO; route4 |
-| Top slew / capacitance pins over Liberty's limits, slow | 0 / 0 | 2 / 6; 25 / 12 | route3 with ECO; route4 |
-| Flat timing across both levels, `func`, slow / typical / fast | 0 ns | setup -1.070 / +1.056 / +1.996, hold +0.020 / -0.036 / -0.118 | `make sta` on route3 with ECO |
-| Clock insertion across both levels, slow (top registers / SRAM pins / lane registers) | none set | 3.03 to 5.11 / 3.04 to 3.55 / 2.72 to 3.81 ns | `make sta` on route3 with ECO |
-| Clock slew at register pins, typical | 150 ps | 329 ps on 42 pins; 430 ps on 46 | route4; route3 with ECO |
-| Utilization, all levels' cells and SRAMs over the core | 56% | 56.04% (fixed core); 59.67% (trial core) | `make sta-utilization` on route4; `make sta` on route3 with ECO |
-| Static IR drop summed over both levels at 1.25 times the power, VDD / VDD_SW / VSS | 2% | 0.872% / 0.049% / 0.796% | `make sta` on route3 with ECO |
-| Scan shift, four-state reset, domain-off on the final netlists | pass | pass / pass / pass (404 cycles, 98 commands) | `make sim` on route3 with ECO |
+| Top global route overflow / detailed-route violations | 0 / 0 | 0 / 0 | route3, route4, route5 (every ECO round) |
+| Top DRC | 0 | 0; 0 | route5; route3 with ECO |
+| Top LVS | 0 | 13 of 13 items pass, with the lane's GDS judged by its own run | route5, route4 |
+| Top static IR drop, VDD / VDD_SW / VSS | 1.1% share | 0.630% / 0.309% / 0.697%; 0.628% / 0.309% / 0.696%; 0.658% / 0.00% / 0.588% | route5; route4; route3 with ECO |
+| Top antenna nets | 0 | 0; 1; 1 | route5; route3 with ECO; route4 |
+| Top slew / capacitance pins over Liberty's limits, slow | 0 / 0 | 11 / 6; 2 / 6; 25 / 12 | route5; route3 with ECO; route4 |
+| Flat timing across both levels, `func`, slow / typical / fast | 0 ns | setup -0.601 / +1.453 / +2.260, hold +0.054 / +0.050 / +0.010; setup -1.070 / +1.056 / +1.996, hold +0.020 / -0.036 / -0.118 | `make sta` on route5; on route3 with ECO |
+| Clock insertion across both levels, slow (top registers / SRAM pins / lane registers) | none set | 2.44 to 3.40 / 2.71 to 3.04 / 2.60 to 3.21 ns, spread 0.96 ns; 3.03 to 5.11 / 3.04 to 3.55 / 2.72 to 3.81 ns | `make sta` on route5; on route3 with ECO |
+| Clock slew at register pins, typical | 150 ps | 329 ps on 42 pins; 430 ps on 46 | route5 and route4; route3 with ECO |
+| Utilization, all levels' cells and SRAMs over the core | 56% | 56.12%; 56.04% (fixed core); 59.67% (trial core) | `make sta` on route5; `make sta-utilization` on route4; `make sta` on route3 with ECO |
+| Static IR drop summed over both levels at 1.25 times the power, VDD / VDD_SW / VSS | 2% | 0.836% / 0.436% / 0.932% (sums 0.669% / 0.349% / 0.746%); 0.872% / 0.049% / 0.796% | `make sta` on route5; on route3 with ECO |
+| Scan shift, four-state reset, domain-off on the final netlists | pass | pass / pass / pass (404 cycles, 98 commands) | `make sim` on route5; on route3 with ECO |
 
 ## Closed and open
 
@@ -94,10 +101,11 @@ Closed:
 - The top level's full pass: clock tree with gates and macros hung by
   target arrival (run record "Top clock gates hung by target arrival"),
   global route without overflow, detailed route without violation, the
-  ECO stage, GDS with the SRAMs and lanes merged, and a whole recorded
-  sign-off run in which DRC, the gate-level bench, IR, equivalence,
-  crossings, routing and hold pass (run record "ECO stage and the top on
-  the fixed outline").
+  ECO stage in rounds of repair, incremental route and extraction (run
+  record "ECO rounds on the routed top (route5)"), GDS with the SRAMs and
+  lanes merged, and a whole recorded sign-off run of route5 in which DRC
+  (0), LVS (13 of 13), the gate-level bench, IR, antenna (0 nets),
+  equivalence, crossings, routing, power and hold at every corner pass.
 - The project's own checks (`make sim`, `make sta`), each seen to fail on a
   bad input. Flat timing and clock skew now read the routed top. Scan
   shift, the four-state reset and the domain-off simulation pass on the
@@ -107,25 +115,28 @@ Closed:
   states and power state table.
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Setup of the routed top: -1.073 ns at slow in `func` and `sw_off` (route3
-  with ECO, from the control SRAM's read register into `d_task`) and
-  -1.771 ns on route4 (from the task table's collision flag into the
-  locator's ITT match). The ECO's own estimate on route4 was -0.432 ns, so
-  the repaired nets route longer than placement estimates them. A second
-  ECO pass on route3 reached -0.850 ns. The gated and ungated registers
-  still arrive up to 0.5 ns apart on some paths.
-- Electrical limits on route4: 25 pins over Liberty's slew limit and 12
-  over its capacitance limit at slow (worst the statistics SRAM's address
-  inputs at 1.16 ns); route3 with ECO has 2 and 6.
-- Clock slew at the typical corner over 150 ps on register clock pins, and
-  one antenna net on each routed top.
-- Utilization of route4: 56.04% against 56%, the ECO stage's buffers and
-  diodes being the excess.
-- The top's LVS and levels checks on route3 with ECO found the lane's GDS
-  not judged by its own run, because the lane's GDS was written again with
-  a new time stamp after that run; the lane's run was made again on it and
-  passes, and route4's LVS and levels checks pass with it. Route4 has not
-  had DRC or the gate-level bench yet.
+- Setup of the routed top: -0.601 ns at slow in `func` and `sw_off` on
+  route5 (TNS -37.3, 80 endpoints), all in the sequencer's decision stage,
+  from the control SRAM's read register into `d_task` and `d_opcode`, 26
+  cells deep. The launching register's clock arrives 0.53 ns after the
+  capturing register's there (0.16 ns of it back as common-path
+  pessimism), and the ECO's own repair stops at -0.51 ns on it. Typical,
+  fast and `shift` are met.
+- Electrical limits on route5 at slow: 11 pins over Liberty's slew limit
+  (the statistics SRAM's address inputs, worst 1.224 ns against 0.595)
+  and 6 over its capacitance limit (worst 317 fF against 300). The slew
+  nets read run between logic streets round an SRAM row, which Metal1 to
+  Metal4 cannot cross, and design repair estimates them as straight
+  Steiner trees.
+- Clock slew at the typical corner over 150 ps on 42 register clock pins
+  (329 ps), behind tree buffers that the ECO does not touch.
+- Utilization of route5: 56.12% against 56%, the ECO rounds' buffers,
+  resized cells and diodes being the excess (route4 had 56.04%).
+- Estimates from global routes stopped the ECO's repair in two trials
+  (RSZ-0074, a route that reaches one pin of several), so the top's repair
+  estimates changed nets from placement at global route and in the ECO;
+  the top's incremental global route stops on GRT-0229, and a fresh route
+  stands in after repair at global route.
 - Size: the top level's flow synthesis gives 41,104 logic cells against the
   36,000 that the size check allows.
 - Throughput when one session's consecutive commands reach the sequencer out
