@@ -31,7 +31,8 @@ of the top all carry the RTL of a6ae1ec:
   (run record "First routed top level").
 - route3 with ECO: route3's detailed route through the ECO stage of a61653b
   (run record "ECO stage and the top on the fixed outline"), with a whole
-  sign-off run recorded in `runs/signoff.csv`.
+  sign-off run (recorded then; route5's run has since replaced its row in
+  `runs/signoff.csv`).
 - route4: the flow of a61653b from synthesis on the fixed core of 2,810.40 x
   1,874.88 um, with the sign-off checks of the routed layout (every check
   but DRC, the gate-level bench and the RTL checks, which route3 with ECO
