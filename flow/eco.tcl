@@ -205,6 +205,235 @@ proc unrouted_nets {block} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock edits
+# ----------------------------------------------------------------------------
+
+proc pin_of {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL"
+                  && ![string match sg13g2_slgcp_* [$master getName]]}]
+}
+
+proc path_slack {args} {
+    set path [find_timing_paths {*}$args]
+    return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+# Useful skew. On route5 the worst 80 endpoints all lay in the sequencer's
+# decision stage: d_task and d_opcode captured from the control SRAM's read
+# registers, whose clock arrived 0.53 ns after theirs, while the paths that
+# the capturing registers launch had 4.4 ns to spare at the tree stage.
+# After setup repair, each register that still fails and whose own launched
+# paths have slack to spare is clocked later: its clock pins, grouped by the
+# net that drives them, get sg13g2_buf_2 buffers in series beside them until
+# the arrival has moved by what the failure needs (its slack and 0.1 ns),
+# by at most what the group's launched paths can give less 0.4 ns, and by
+# at most 1 ns. Hold repair follows in the same round.
+set ::skew_groups 0
+proc delay_captures {} {
+    set skew_buffer   sg13g2_buf_2
+    set skew_margin   0.10
+    set launch_margin 0.40
+    set skew_max      1.00
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    # Failing register endpoints, worst first, grouped by clock net
+    set groups [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+        set pin  [get_property $path_end endpoint]
+        set cell [get_cells -quiet -of_objects $pin]
+        set inst [expr {$cell eq "" ? "NULL" : [sta::sta_to_db_inst $cell]}]
+        if {$inst eq "NULL" || ![is_register $inst]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        set net   [$clock getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set need [expr {$skew_margin - [get_property $path_end slack]}]
+        set name [$net getName]
+        if {![dict exists $groups $name]} {
+            dict set groups $name [dict create need $need registers [list $inst]]
+            continue
+        }
+        set registers [dict get $groups $name registers]
+        if {$inst ni $registers} {
+            dict set groups $name registers [concat $registers [list $inst]]
+        }
+        dict set groups $name need [expr {max($need, [dict get $groups $name need])}]
+    }
+
+    set moved 0
+    dict for {name group} $groups {
+        set need      [dict get $group need]
+        set registers [dict get $group registers]
+        set room $skew_max
+        foreach inst $registers {
+            set room [expr {min($room, [path_slack -from [pin_of [$inst findITerm CLK]] -path_delay max -corner slow] - $launch_margin)}]
+        }
+        set delay [expr {min($need, $room)}]
+        if {$delay < 0.05} {
+            puts [format "eco skew: %s left, needs %.3f ns, room %.3f ns" $name $need $room]
+            continue
+        }
+        set pins [lmap inst $registers {pin_of [$inst findITerm CLK]}]
+        set before [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+        set xs [lmap inst $registers {lindex [$inst getLocation] 0}]
+        set ys [lmap inst $registers {lindex [$inst getLocation] 1}]
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+                           [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+        incr ::skew_groups
+        set count 0
+        set shift 0.0
+        while {$shift < $delay && $count < 12} {
+            set driving [get_nets -of_objects [lindex $pins 0]]
+            insert_buffer -buffer_cell $skew_buffer -net $driving -load_pins $pins -location $location \
+                -buffer_name skew_${::skew_groups}_$count -net_name clknet_skew_${::skew_groups}_$count
+            incr count
+            set shift [expr {[tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] - $before}]
+        }
+        incr moved [llength $registers]
+        puts [format "eco skew: %s, %d registers later by %.3f ns through %d buffers (needs %.3f, room %.3f)" \
+                  $name [llength $registers] $shift $count $need $room]
+    }
+    puts "eco skew: $moved registers clocked later"
+}
+
+# Clock slew. The tree builder sets each buffer at its branch point, and
+# where that falls on an SRAM, legalization puts it in another street: on
+# route5, clkbuf_7_7__f_clk_regs stood at y = 958 um with its registers at
+# y = 296 to 455 um, and 42 register clock pins read 329 ps of slew at
+# typical against 150. A net whose register clock pins exceed 0.19 ns at
+# slow gets a tree buffer (sg13g2_buf_16) at the centroid of its far loads
+# (those over half its longest reach away), which then drives them.
+proc buffer_clock_slew {round} {
+    set limit 0.19
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set worst 0.0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match clkload* [$inst getName]]} {
+                continue
+            }
+            if {[is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max_rise])}]
+            }
+            lappend loads $iterm
+        }
+        if {$worst <= $limit} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set reach 0
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+        }
+        set far {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) > 0.5 * $reach} {
+                lappend far [list $load $x $y]
+            }
+        }
+        set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]) / $dbu}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]) / $dbu}]
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+            -load_pins [lmap load $far {pin_of [lindex $load 0]}] -location [list $cx $cy] \
+            -buffer_name clkslew_${round}_$count -net_name clknet_slew_${round}_$count
+        puts [format "eco clock slew: %s (%.3f ns at slow, reach %.0f um), %d of %d loads behind a new buffer" \
+                  [$net getName] $worst [expr {$reach / double($dbu)}] [llength $far] [llength $loads]]
+    }
+    puts "eco clock slew: $count clock nets buffered"
+}
+
+# Pins over their slew or capacitance limit after design repair, read from
+# the report, as the sign-off names them
+proc limit_violators {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set pins {}
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+# Design repair judges a net from its Steiner tree, so a net that routes
+# round an SRAM row and breaks a limit only by its routed length is left
+# as it is: on route5, the statistics SRAM's address inputs read up to
+# 1.224 ns of slew against the SRAM's 0.6 ns. After design repair, each
+# load pin still over its slew limit gets a buffer (sg13g2_buf_4) beside
+# it, whose own input may take a slower slew (2.5 ns in Liberty); each
+# driver still over its capacitance limit gets one beside it, which then
+# drives its loads and their wire (1.2 pF allowed).
+proc buffer_limits {round} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set count 0
+    foreach name [limit_violators -max_slew] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name slew_${round}_$count -net_name net_slew_${round}_$count
+        puts "eco limits: $name over its slew limit, buffered beside it"
+    }
+    foreach name [limit_violators -max_capacitance] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set driver [sta::sta_to_db_pin $pin]
+        if {$driver eq "NULL" || [$driver getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set loads {}
+        foreach iterm [[$driver getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [pin_of $iterm]
+            }
+        }
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $loads \
+            -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+            -buffer_name load_${round}_$count -net_name net_load_${round}_$count
+        puts "eco limits: $name over its capacitance limit, its [llength $loads] loads behind a new buffer beside it"
+    }
+    puts "eco limits: $count buffers"
+}
+
+# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
@@ -294,6 +523,7 @@ while {1} {
     global_route -start_incremental
     est::set_parasitics_src placement
 
+    buffer_clock_slew $eco_round
     repair_design -slew_margin 20 -cap_margin 20
     report_figures design
 
@@ -301,12 +531,16 @@ while {1} {
     # route cannot do on stored guides (GRT-0703)
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
     report_figures setup
+    delay_captures
+    report_figures skew
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     report_figures hold
 
     # Sizing for setup and the hold buffers leave a few new slew and load misses
     repair_design -slew_margin 20 -cap_margin 20
     report_figures design
+    buffer_limits $eco_round
+    report_figures limits
 
     legalize_changed $block $places
     destroy_changed_wires $block $places $pins
