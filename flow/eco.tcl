@@ -366,6 +366,10 @@ proc buffer_clock_slew {round} {
     puts "eco clock slew: $count clock nets buffered"
 }
 
+# ----------------------------------------------------------------------------
+# Slew and load limits
+# ----------------------------------------------------------------------------
+
 # Pins over their slew or capacitance limit after design repair, read from
 # the report, as the sign-off names them
 proc limit_violators {check} {
@@ -511,6 +515,12 @@ set_dont_use [get_lib_cells */sg13g2_buf_1]
 if {[info exists ::env(REPAIR_MAX_TRANSITION)]} {
     set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 }
+# Setup repair aims above the flow's margin by what extraction has taken
+# back from its estimate: on route4's detailed route, rounds that repair
+# estimated at -0.513 and -0.026 ns extracted at -0.618 and -0.101 ns
+# (route5 and route6), 75 to 105 ps worse, since changed nets route longer
+# than their Steiner trees
+set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.10}]
 set eco_round 0
 set antennas 0
 set drc_report ""
@@ -529,7 +539,7 @@ while {1} {
 
     # Removing a buffer merges two routed nets, which the incremental global
     # route cannot do on stored guides (GRT-0703)
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     report_figures setup
     delay_captures
     report_figures skew
