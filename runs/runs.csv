@@ -42,3 +42,8 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-23-top-eco-rounds (route5 round 1),eco,-1.209,-34.655,0.007,0,,
 2026-12-23-top-eco-rounds (route5 round 2),eco,-0.618,-30.634,0.010,0,,
 2026-12-23-top-eco-rounds (route5),final,-0.601,-37.336,0.010,0,0,3437626
+2026-12-23-top-eco-clock-edits (route6 round 1),eco,-1.252,-13.060,-0.035,0,,
+2026-12-23-top-eco-clock-edits (route6 round 2),eco,-0.114,-2.078,0.014,0,,
+2026-12-23-top-eco-clock-edits (route6),final,-0.101,-0.729,0.013,0,0,3439600
+2026-12-23-top-eco-clock-edits (route7 round 1),eco,-0.836,-10.893,-0.040,0,,
+2026-12-23-top-eco-clock-edits (route7 round 2),eco,-0.132,-1.033,0.011,0,,
