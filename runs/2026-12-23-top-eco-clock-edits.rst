@@ -117,3 +117,49 @@ task index at -0.063 ns, and ``u_sequencer.d_exp[28]`` at -0.03 ns from
 ns at the tree stage). The skew edit left the latter: the paths that its
 capturing register launches have no room (-0.126 ns after the margin). A
 launch clocked earlier, or the tree's late branch, would be the next fix.
+
+Sign-off runs
+=============
+
+Whole sign-off runs of both (``-j 6`` for route6, ``-j 8`` for route7;
+route7's with ``--record``), slow / typical / fast:
+
+=====================================  ==========================  ==========================
+Figure                                 Route6 (SIGNOFF FAIL)       Route7 (SIGNOFF FAIL)
+=====================================  ==========================  ==========================
+``func``, ``sw_off`` setup (ns)        -0.101 / +1.568 / +2.359    -0.063 / +1.628 / +2.374
+Endpoints missing, TNS (ns)            26, -0.729                  2, -0.096
+``shift`` setup (ns)                   +0.892 / +3.887 / +5.501    +1.046 / +3.930 / +5.495
+Hold, every mode (ns)                  +0.059 / +0.055 / +0.013    +0.067 / +0.051 / +0.011
+Slew / capacitance pins over, slow     0 / 0                       0 / 0
+Clock slew at typical (ps)             149.26, none over           154.09, 2 of 8,304 over
+Port skew                              met                         met
+DRC, LVS                               0, 13 of 13                 0, 13 of 13
+IR VDD / VDD_SW / VSS                  0.631 / 0.309 / 0.697%      0.631 / 0.309 / 0.697%
+Power, typical workload                76.27 mW                    76.26 mW
+=====================================  ==========================  ==========================
+
+Route6's run failed its electrical and clock checks only on the pending
+rows that route5 had left (nothing failed under them), so the rows went
+before route7's run. Route7's run fails the clock check on the two pins
+above; its slack and size stand open under their pending rows; every
+other check passes, DRC in 2,547 s.
+
+The project's own scripts on route7 and the routed lane:
+
+- ``make sta``: flat ``func`` setup -0.063 / +1.481 / +2.258 ns, hold
+  +0.067 / +0.051 / +0.011 ns; ``shift`` met. Clock insertion at slow
+  2.44 to 3.81 ns over the top's registers, 2.71 to 3.04 ns at the SRAM
+  pins, 2.60 to 3.21 ns over the lanes' registers: a spread of 1.36 ns,
+  its late end the registers that the skew edit clocks later.
+  Utilization 56.17% against 56% (fails). IR summed over both levels at
+  1.25 times the power: VDD 0.838%, VDD_SW 0.436%, VSS 0.932% (passes).
+- ``make sim`` on route7 and on route6: scan shift through all 31 chains
+  (8,512 bits), the four-state reset (404 cycles) and domain-off (98
+  commands, 1,588 cycles with lanes 2 and 3 off, no unknown past the
+  clamps) pass.
+
+Not taken further this time: the clock slew rule's threshold (0.19 ns at
+slow) left two pins 4 ps over at typical on route7; a lower threshold, or
+a check at the typical corner, is the next step, with a launch clocked
+earlier for ``u_sequencer.r_use_early``.

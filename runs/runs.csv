@@ -47,3 +47,4 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-23-top-eco-clock-edits (route6),final,-0.101,-0.729,0.013,0,0,3439600
 2026-12-23-top-eco-clock-edits (route7 round 1),eco,-0.836,-10.893,-0.040,0,,
 2026-12-23-top-eco-clock-edits (route7 round 2),eco,-0.132,-1.033,0.011,0,,
+2026-12-23-top-eco-clock-edits (route7),final,-0.063,-0.096,0.011,0,0,3440512

@@ -7,17 +7,19 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Routed top level (run route5, RTL a6ae1ec, route4's detailed route through the ECO rounds of 600c69b, core 2,810.40 x 1,874.88 um): the four lanes in the west column, the three SRAM sandwiches with their streets, the output column on the east](runs/guthrie_pdu_routed.png)
+![Routed top level (run route7, RTL a6ae1ec, route4's detailed route rebuilt from synthesis and taken through the ECO rounds of 0007bfd, core 2,810.40 x 1,874.88 um): the four lanes in the west column, the three SRAM sandwiches with their streets, the output column on the east](runs/guthrie_pdu_routed.png)
 
 The design is not signed off. The lane partition is routed to GDS and its
 whole sign-off run passes. The top level is routed to GDS on the outline
 fixed at RTL freeze, with its clock gates and macros hung on the register
-tree by target arrival and an ECO stage that repairs, reroutes and extracts
-the routed database in rounds. Route5, the latest, meets hold at every
-corner and misses setup at the slow corner by 0.601 ns in the sequencer's
-decision stage, with some slew, capacitance and clock-slew limits and
-utilization still over (`signoff/pending`). The RTL is frozen at a6ae1ec.
-The figures below are from commit 600c69b and earlier, as each row names.
+tree by target arrival and an ECO stage that repairs, edits the clock and
+the limits that repair leaves, reroutes and extracts the routed database in
+rounds. Route7, the latest, meets hold at every corner and the slew and
+capacitance limits, and misses setup at the slow corner by 0.063 ns on two
+endpoints and the typical corner's clock slew limit by 4 ps on two register
+clock pins; utilization is 56.17% against 56% (`signoff/pending`). The RTL
+is frozen at a6ae1ec. The figures below are from commit 0007bfd and
+earlier, as each row names.
 
 ## Targets and results
 
@@ -31,7 +33,7 @@ of the top all carry the RTL of a6ae1ec:
   (run record "First routed top level").
 - route3 with ECO: route3's detailed route through the ECO stage of a61653b
   (run record "ECO stage and the top on the fixed outline"), with a whole
-  sign-off run (recorded then; route5's run has since replaced its row in
+  sign-off run (recorded then; route7's run has since replaced its row in
   `runs/signoff.csv`).
 - route4: the flow of a61653b from synthesis on the fixed core of 2,810.40 x
   1,874.88 um, with the sign-off checks of the routed layout (every check
@@ -39,7 +41,13 @@ of the top all carry the RTL of a6ae1ec:
   passes on the same RTL).
 - route5: route4's detailed route through the ECO stage in rounds of
   600c69b and the final stage (run record "ECO rounds on the routed top
-  (route5)"), with a whole sign-off run recorded in `runs/signoff.csv`.
+  (route5)"), with a whole sign-off run.
+- route6: route4's detailed route, rebuilt from synthesis on the flow of
+  a61653b, through the ECO rounds of 281d6f1 and the final stage (run
+  record "Clock and limit edits in the ECO rounds (route6, route7)"), with
+  a whole sign-off run.
+- route7: the same detailed route through the ECO rounds of 0007bfd (same
+  run record), with a whole sign-off run recorded in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -59,25 +67,27 @@ of the top all carry the RTL of a6ae1ec:
 | Lane DRC / LVS | 0 / 0 | 0 / 0 | lane sign-off run, a61653b |
 | Lane static IR drop, VDD / VSS | 0.5% share | 0.039% / 0.049% | lane sign-off run, afea8db |
 | Top placed setup slack, `func` / `shift` | -0.40 ns / 0 ns | -0.139 / +1.120 | route4 placement |
-| Top setup slack, `func` and `sw_off`, slow | 0 ns | -0.601 (TNS -37.3, 80 endpoints); -1.073 (TNS -67.6, 163 endpoints); -1.771 (TNS -55.9, 158 endpoints) | route5; route3 with ECO; route4 |
+| Top setup slack, `func` and `sw_off`, slow | 0 ns | -0.063 (TNS -0.096, 2 endpoints); -0.101 (TNS -0.729, 26 endpoints); -0.601 (TNS -37.3, 80 endpoints); -1.073 (TNS -67.6, 163 endpoints); -1.771 (TNS -55.9, 158 endpoints) | route7; route6; route5; route3 with ECO; route4 |
+| Top setup slack, `func`, typical / fast; `shift`, slow | 0 ns | +1.628 / +2.374; +1.046 | route7 |
 | Top setup slack, `func`, typical / fast; `shift`, slow | 0 ns | +1.595 / +2.375; +0.718 | route5 |
+| Top hold slack, every mode, slow / typical / fast | 0 ns | +0.067 / +0.051 / +0.011 | route7 |
 | Top hold slack, every mode, slow / typical / fast | 0 ns | +0.054 / +0.050 / +0.010 | route5 |
 | Top setup slack, `func`, typical / fast | 0 ns | +1.322 / +2.213 | route3 with ECO |
 | Top hold slack, every mode, slow / typical / fast | 0 ns | +0.020 / +0.072 / +0.036 | route3 with ECO |
 | Top hold slack, every mode, slow / typical / fast | 0 ns | +0.042 / +0.050 / +0.009 | route4 |
 | Top setup slack, `func`, typical / fast; `shift`, slow | 0 ns | +1.590 / +2.371; +0.573 | route4 |
-| Top global route overflow / detailed-route violations | 0 / 0 | 0 / 0 | route3, route4, route5 (every ECO round) |
-| Top DRC | 0 | 0; 0 | route5; route3 with ECO |
-| Top LVS | 0 | 13 of 13 items pass, with the lane's GDS judged by its own run | route5, route4 |
-| Top static IR drop, VDD / VDD_SW / VSS | 1.1% share | 0.630% / 0.309% / 0.697%; 0.628% / 0.309% / 0.696%; 0.658% / 0.00% / 0.588% | route5; route4; route3 with ECO |
-| Top antenna nets | 0 | 0; 1; 1 | route5; route3 with ECO; route4 |
-| Top slew / capacitance pins over Liberty's limits, slow | 0 / 0 | 11 / 6; 2 / 6; 25 / 12 | route5; route3 with ECO; route4 |
-| Flat timing across both levels, `func`, slow / typical / fast | 0 ns | setup -0.601 / +1.453 / +2.260, hold +0.054 / +0.050 / +0.010; setup -1.070 / +1.056 / +1.996, hold +0.020 / -0.036 / -0.118 | `make sta` on route5; on route3 with ECO |
-| Clock insertion across both levels, slow (top registers / SRAM pins / lane registers) | none set | 2.44 to 3.40 / 2.71 to 3.04 / 2.60 to 3.21 ns, spread 0.96 ns; 3.03 to 5.11 / 3.04 to 3.55 / 2.72 to 3.81 ns | `make sta` on route5; on route3 with ECO |
-| Clock slew at register pins, typical | 150 ps | 329 ps on 42 pins; 430 ps on 46 | route5 and route4; route3 with ECO |
-| Utilization, all levels' cells and SRAMs over the core | 56% | 56.12%; 56.04% (fixed core); 59.67% (trial core) | `make sta` on route5; `make sta-utilization` on route4; `make sta` on route3 with ECO |
-| Static IR drop summed over both levels at 1.25 times the power, VDD / VDD_SW / VSS | 2% | 0.836% / 0.436% / 0.932% (sums 0.669% / 0.349% / 0.746%); 0.872% / 0.049% / 0.796% | `make sta` on route5; on route3 with ECO |
-| Scan shift, four-state reset, domain-off on the final netlists | pass | pass / pass / pass (404 cycles, 98 commands) | `make sim` on route5; on route3 with ECO |
+| Top global route overflow / detailed-route violations | 0 / 0 | 0 / 0 | route3, route4, route5, route6, route7 (every ECO round) |
+| Top DRC | 0 | 0; 0; 0; 0 | route7; route6; route5; route3 with ECO |
+| Top LVS | 0 | 13 of 13 items pass, with the lane's GDS judged by its own run | route7, route6, route5, route4 |
+| Top static IR drop, VDD / VDD_SW / VSS | 1.1% share | 0.631% / 0.309% / 0.697%; 0.630% / 0.309% / 0.697%; 0.628% / 0.309% / 0.696%; 0.658% / 0.00% / 0.588% | route7; route5; route4; route3 with ECO |
+| Top antenna nets | 0 | 0; 0; 0; 1; 1 | route7; route6; route5; route3 with ECO; route4 |
+| Top slew / capacitance pins over Liberty's limits, slow | 0 / 0 | 0 / 0; 0 / 0; 11 / 6; 2 / 6; 25 / 12 | route7; route6; route5; route3 with ECO; route4 |
+| Flat timing across both levels, `func`, slow / typical / fast | 0 ns | setup -0.063 / +1.481 / +2.258, hold +0.067 / +0.051 / +0.011; setup -0.601 / +1.453 / +2.260, hold +0.054 / +0.050 / +0.010 | `make sta` on route7; on route5 |
+| Clock insertion across both levels, slow (top registers / SRAM pins / lane registers) | none set | 2.44 to 3.81 / 2.71 to 3.04 / 2.60 to 3.21 ns, spread 1.36 ns (the later end is the ECO's useful skew); 2.44 to 3.40 / 2.71 to 3.04 / 2.60 to 3.21 ns, spread 0.96 ns | `make sta` on route7; on route5 |
+| Clock slew at register pins, typical | 150 ps | 154.1 ps on 2 pins; 149.3 ps, none over; 329 ps on 42 pins; 430 ps on 46 | route7; route6; route5 and route4; route3 with ECO |
+| Utilization, all levels' cells and SRAMs over the core | 56% | 56.17%; 56.12%; 56.04% (fixed core); 59.67% (trial core) | `make sta` on route7; on route5; `make sta-utilization` on route4; `make sta` on route3 with ECO |
+| Static IR drop summed over both levels at 1.25 times the power, VDD / VDD_SW / VSS | 2% | 0.838% / 0.436% / 0.932% (sums 0.670% / 0.349% / 0.746%); 0.836% / 0.436% / 0.932% | `make sta` on route7; on route5 |
+| Scan shift, four-state reset, domain-off on the final netlists | pass | pass / pass / pass (8,512 bits, 404 cycles, 98 commands) | `make sim` on route7, route6 and route5 |
 
 ## Closed and open
 
@@ -102,11 +112,13 @@ Closed:
 - The top level's full pass: clock tree with gates and macros hung by
   target arrival (run record "Top clock gates hung by target arrival"),
   global route without overflow, detailed route without violation, the
-  ECO stage in rounds of repair, incremental route and extraction (run
-  record "ECO rounds on the routed top (route5)"), GDS with the SRAMs and
-  lanes merged, and a whole recorded sign-off run of route5 in which DRC
-  (0), LVS (13 of 13), the gate-level bench, IR, antenna (0 nets),
-  equivalence, crossings, routing, power and hold at every corner pass.
+  ECO stage in rounds of repair, clock and limit edits, incremental route
+  and extraction (run records "ECO rounds on the routed top (route5)" and
+  "Clock and limit edits in the ECO rounds (route6, route7)"), GDS with the
+  SRAMs and lanes merged, and a whole recorded sign-off run of route7 in
+  which DRC (0), LVS (13 of 13), the gate-level bench, IR, antenna (0 nets),
+  equivalence, crossings, routing, power, the slew, capacitance and fanout
+  limits and hold at every corner pass.
 - The project's own checks (`make sim`, `make sta`), each seen to fail on a
   bad input. Flat timing and clock skew now read the routed top. Scan
   shift, the four-state reset and the domain-off simulation pass on the
@@ -116,23 +128,26 @@ Closed:
   states and power state table.
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Setup of the routed top: -0.601 ns at slow in `func` and `sw_off` on
-  route5 (TNS -37.3, 80 endpoints), all in the sequencer's decision stage,
-  from the control SRAM's read register into `d_task` and `d_opcode`, 26
-  cells deep. The launching register's clock arrives 0.53 ns after the
-  capturing register's there (0.16 ns of it back as common-path
-  pessimism), and the ECO's own repair stops at -0.51 ns on it. Typical,
-  fast and `shift` are met.
-- Electrical limits on route5 at slow: 11 pins over Liberty's slew limit
-  (the statistics SRAM's address inputs, worst 1.224 ns against 0.595)
-  and 6 over its capacitance limit (worst 317 fF against 300). The slew
-  nets read run between logic streets round an SRAM row, which Metal1 to
-  Metal4 cannot cross, and design repair estimates them as straight
-  Steiner trees.
-- Clock slew at the typical corner over 150 ps on 42 register clock pins
-  (329 ps), behind tree buffers that the ECO does not touch.
-- Utilization of route5: 56.12% against 56%, the ECO rounds' buffers,
-  resized cells and diodes being the excess (route4 had 56.04%).
+- Setup of the routed top: -0.063 ns at slow in `func` and `sw_off` on
+  route7 (TNS -0.096, 2 endpoints): the R2T word SRAM's early clock gate
+  enable from the generator's task index, and the sequencer's `d_exp[28]`
+  from `u_sequencer.r_use_early`, whose clock arrives late in the tree
+  (3.525 ns at the tree stage against a median of 3.19 ns) and whose
+  capturing register's own paths leave no room to clock it later. Typical,
+  fast and `shift` are met. Route6, without the ECO's higher setup aim,
+  read -0.101 ns (26 endpoints).
+- Clock slew at the typical corner: 154.1 ps on 2 of 8,304 register clock
+  pins on route7, against 150. The ECO buffers a clock net where its
+  register pins exceed 0.19 ns at slow, a rule that left these two pins
+  over at typical. Route6 read 149.3 ps on the same rule.
+- The ECO's useful skew widens the clock spread across both levels to
+  1.36 ns at slow (0.96 ns on route5): 70 registers are clocked up to
+  0.72 ns later through chains of up to 7 `sg13g2_buf_2` cells on their
+  clock pins. Hold is met at every corner with them.
+- Utilization of route7: 56.17% against 56%, the ECO rounds' buffers,
+  resized cells and diodes being the excess (route4 had 56.04% before the
+  ECO). Power recovery on the routed top, tried once, recovered 2,626 of
+  the 6,300 um2 needed and broke timing and slew limits.
 - Estimates from global routes stopped the ECO's repair in two trials
   (RSZ-0074, a route that reaches one pin of several), so the top's repair
   estimates changed nets from placement at global route and in the ECO;
