@@ -697,6 +697,19 @@ locator street, and the R2T generator's reads of task port A, between the
 dispatch street and the locator street, cannot cross the SRAM rows. They run
 through the arbiter column with a register there.
 
+The sequencer's drain flag has two registers. ``r_drain`` serves the
+session words, the drain engine and the CmdSN select in the sequencer
+street, and ``r_drain_word`` serves the dispatch word's selects (``d_itt``,
+``d_edtl``, ``d_sequence``, ``d_lane``, ``d_flags``, the opcode and the
+task request) in the dispatch street. The reason is the path report of
+route8 (run record "Drain flag by street, chain removal and kept ECO
+rounds", section "Cause"): the one register sat in the sequencer street,
+205 of the 288 gates it drove sat in the dispatch street beyond the parked
+SRAM row, and its buffer tree ran there and back with slews near 1 ns,
+giving the worst setup path of the routed top (-0.771 ns at slow). The
+copy loads only with ``s_valid`` and holds between slots; the registers it
+selects for load only under ``r_valid``, where both flags are equal.
+
 5.5 Hold
 --------
 
@@ -939,6 +952,8 @@ column moves the streets east and widens the core.
 
 The RTL is frozen at a6ae1ec, after the first full pass of both levels.
 Later RTL changes need a reason from a report, a review or a failing test.
+One has been made since: the sequencer's second drain flag, for the path
+report of route8 (section 5.4).
 The areas below are from that RTL's clock tree and repair on the trial core
 of 2,745.12 x 1,829.52 um (run ``route3``, run record "First routed top
 level"), with the lanes' cells from their routed database.

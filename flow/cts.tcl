@@ -84,6 +84,50 @@ report_worst_slack -min -digits 3
 # sets REPAIR_MAX_TRANSITION, design repair holds every net to it, tighter
 # than Liberty's limit. sg13g2_buf_1 is left out as detailed placement does.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# A buffer whose input net has one load and is driven by another buffer,
+# away from the clock network and the ports. remove_buffers with an empty
+# list would take every buffer, the clock tree too, so an empty list
+# removes nothing.
+proc remove_buffer_chains {} {
+    set block [ord::get_db_block]
+    set victims {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clk* [$inst getName]]} {
+            continue
+        }
+        set in  [[$inst findITerm A] getNet]
+        set out [[$inst findITerm X] getNet]
+        if {$in eq "NULL" || $out eq "NULL" || [$in getSigType] eq "CLOCK" || [$out getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {[llength [$in getBTerms]] > 0 || [llength [$out getBTerms]] > 0} {
+            continue
+        }
+        set driver [$in getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]] || [string match clk* [$driver_inst getName]]} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$in getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 1} {
+            lappend victims [$inst getName]
+        }
+    }
+    puts "remove_buffer_chains: [llength $victims] single-load buffers behind a buffer"
+    if {[llength $victims] > 0} {
+        remove_buffers {*}$victims
+    }
+}
+
 if {[info exists ::env(REPAIR_MAX_TRANSITION)]} {
     set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 }
@@ -98,6 +142,18 @@ if {[info exists ::env(SETUP_REPAIR_TEST_MODE)]} {
     set_case_analysis $::env(SETUP_REPAIR_TEST_MODE) [get_ports test_mode]
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+# Setup repair strings single-load buffers behind one another on side
+# paths (route8's tree stage: 232 such buffers, in chains of up to 23).
+# With no route yet they are removed here and repair runs once more: on
+# route8's tree-stage database that kept the worst slack at -0.624 ns
+# and took TNS from -33.4 to -6.8 ns.
+if {[info exists ::env(CTS_REMOVE_CHAINS)]} {
+    remove_buffer_chains
+    estimate_parasitics -placement
+    report_wns -digits 3
+    report_tns -digits 3
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+}
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -361,10 +361,17 @@ report_paths
 # extracts again. Nets that repair changes are estimated as straight
 # Steiner trees, but the SRAMs block Metal1 to Metal4, so a net that
 # crosses an SRAM sandwich routes round it and comes back longer than its
-# estimate. The next round sees those nets as routed. Rounds stop when
-# setup and hold are met, when a round gains less than 20 ps of setup, or
-# after ECO_ROUNDS rounds.
-remove_fillers
+# estimate. The next round sees those nets as routed. A round is judged by
+# its extracted setup and hold misses added together, and is kept only
+# when it gains on the best round before it: route8's second round read
+# -0.771 ns of setup after the first's -0.556 ns. Each round is filled and
+# saved whole, so that the best one becomes the stage's database. Rounds
+# stop when setup and hold are met, when a round gains less than 20 ps, or
+# after ECO_ROUNDS rounds. The first round is always kept, since the
+# routed input has no hold repair.
+proc round_score {setup hold} {
+    return [expr {min($setup, 0.0) + min($hold, 0.0)}]
+}
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 if {[info exists ::env(REPAIR_MAX_TRANSITION)]} {
@@ -379,9 +386,11 @@ set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.10}]
 set eco_round 0
 set antennas 0
 set drc_report ""
-set last_setup [eco_worst slow max]
+set best_round 0
+set best_score 0.0
 while {1} {
     incr eco_round
+    remove_fillers
     set places [cell_places $block]
     set pins   [net_pins $block]
 
@@ -437,43 +446,51 @@ while {1} {
         error "eco.tcl: round $eco_round's detailed route left $violations violations"
     }
 
-    # The round's result as extracted
+    # The round's result, filled, as extracted
+    filler_placement $::env(FLOW_FILL_CELLS)
+    global_connect
+    check_placement -verbose
     write_db $level_dir/eco_round.odb
     read_extracted $level_dir $level_dir/eco_round.odb
     report_figures round$eco_round
     report_paths
     set setup [eco_worst slow max]
     set hold  [expr {min([eco_worst slow min], [eco_worst fast min])}]
-    puts [format "eco round %d setup %.3f hold %.3f antennas %d" $eco_round $setup $hold $antennas]
-    if {($setup >= 0 && $hold >= 0) || $eco_round >= $max_rounds || $setup - $last_setup < 0.020} {
+    set score [round_score $setup $hold]
+    puts [format "eco round %d setup %.3f hold %.3f score %.3f antennas %d" $eco_round $setup $hold $score $antennas]
+    set gain [expr {$score - $best_score}]
+    if {$best_round == 0 || $gain > 0} {
+        file rename -force $level_dir/eco_round.odb $level_dir/eco_best.odb
+        set best_round      $eco_round
+        set best_score      $score
+        set best_violations $violations
+        set best_unrouted   [unrouted_nets $block]
+        set best_antennas   $antennas
+        report_design_area
+        report_wns -digits 3
+        report_tns -digits 3
+        report_worst_slack -min -digits 3
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+        report_figures final
+    } else {
+        puts [format "eco round %d loses %.3f ns against round %d and is not kept" $eco_round [expr {-$gain}] $best_round]
+        file delete $level_dir/eco_round.odb
         break
     }
-    set last_setup $setup
+    if {($setup >= 0 && $hold >= 0) || $eco_round >= $max_rounds || ($eco_round > 1 && $gain < 0.020)} {
+        break
+    }
 }
-file delete $level_dir/eco_round.odb
 
 # ----------------------------------------------------------------------------
-# Fill and checks
+# Checks of the kept round
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(FLOW_FILL_CELLS)
-global_connect
-check_placement -verbose
-
-set violations [route_violations $drc_report]
-set unrouted   [unrouted_nets $block]
-
-report_design_area
-report_wns -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_figures final
-puts "eco route violations $violations unrouted $unrouted antennas $antennas rounds $eco_round"
+puts "eco route violations $best_violations unrouted $best_unrouted antennas $best_antennas rounds $eco_round kept $best_round"
 
 # A failed route is kept for inspection under its own name
-if {$violations > 0 || $unrouted > 0} {
-    write_db $level_dir/eco_failed.odb
-    error "eco.tcl: detailed route left $violations violations and $unrouted unrouted nets"
+if {$best_violations > 0 || $best_unrouted > 0} {
+    file rename -force $level_dir/eco_best.odb $level_dir/eco_failed.odb
+    error "eco.tcl: detailed route left $best_violations violations and $best_unrouted unrouted nets"
 }
-write_db $level_dir/eco.odb
+file rename -force $level_dir/eco_best.odb $level_dir/eco.odb

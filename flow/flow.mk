@@ -243,13 +243,30 @@ flow: lane-timing lane-final top-timing check-floorplan-detail top-final
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks on the final netlists. Its misses are the
-# closure work, so every part runs and the target fails at the end.
+# closure work, so every part runs and the target fails at the end. The
+# sign-off runs apply the release bars and write their figures to
+# runs/signoff.csv (SIGNOFF_FLAGS). With make -j 2, the lane's run goes on
+# beside the top's flow; the top's run reads the lane's, so it follows it.
 TOP_SIGNOFF_DIR ?= build/signoff/guthrie_pdu
+SIGNOFF_FLAGS   ?= --release --record
+SIGNOFF_CORES   ?= 8
 
-signoff: lane-final top-final views
+.PHONY: signoff-lane-run signoff-top-run
+
+signoff-lane-run: lane-final $(LANE_VIEWS)
+	@mkdir -p build/signoff
+	$(SIGNOFF) run signoff/pdu_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(LANE_SIGNOFF_DIR); \
+	    echo $$? > build/signoff/pdu_lane.status
+
+signoff-top-run: top-final views signoff-lane-run
+	$(SIGNOFF) run signoff/guthrie_pdu.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF_DIR); \
+	    echo $$? > build/signoff/guthrie_pdu.status
+
+signoff: signoff-lane-run signoff-top-run
 	status=0; \
-	$(SIGNOFF) run signoff/pdu_lane.toml -j $(FLOW_NUM_CORES) --out $(LANE_SIGNOFF_DIR) || status=1; \
-	$(SIGNOFF) run signoff/guthrie_pdu.toml -j $(FLOW_NUM_CORES) --out $(TOP_SIGNOFF_DIR) || status=1; \
+	for level in pdu_lane guthrie_pdu; do \
+	    [ "$$(cat build/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory -k views-check views-check-selftest || status=1; \
 	$(MAKE) --no-print-directory -k sim sta \
 	    SIM_LANE_DB=$(LANE_DIR)/final.odb SIM_TOP_DB=$(TOP_DIR)/final.odb \

@@ -109,6 +109,9 @@ export CTS_GATE_SCRIPT  = $(FLOW_DIR)/gate_clocks.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.05
 export SETUP_REPAIR_TEST_MODE = 0
+# Repair's single-load buffer chains are removed after the tree's setup
+# repair, which then runs once more (flow/cts.tcl)
+export CTS_REMOVE_CHAINS = 1
 
 # Estimates at the extraction's capacitance per corner (flow/wire_rc.tcl)
 export WIRE_CAP_SCALE = slow 1.12 fast 0.88
