@@ -11,7 +11,9 @@ FLOW_NUM_CORES ?= 4
 LANE_DIR       ?= build/pdu_lane
 TOP_DIR        ?= build/guthrie_pdu
 SIGNOFF        ?= signoff
-ORFS_MAKE       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_NUM_CORES)
+# The flow's own make runs one job at a time: under make -j its goals
+# (synthesis's canonicalize and yosys steps) would run side by side
+ORFS_MAKE       = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_NUM_CORES)
 FLOW_COMMON     = flow/load.tcl flow/tracks.tcl
 
 LANE_RTL    = rtl/pdu_lane.v $(wildcard rtl/lane_*.v) rtl/clock_gate.v
@@ -267,8 +269,8 @@ signoff: signoff-lane-run signoff-top-run
 	for level in pdu_lane guthrie_pdu; do \
 	    [ "$$(cat build/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory -k views-check views-check-selftest || status=1; \
-	$(MAKE) --no-print-directory -k sim sta \
+	$(MAKE) -j 1 --no-print-directory -k views-check views-check-selftest || status=1; \
+	$(MAKE) -j 1 --no-print-directory -k sim sta \
 	    SIM_LANE_DB=$(LANE_DIR)/final.odb SIM_TOP_DB=$(TOP_DIR)/final.odb \
 	    STA_LANE_FILES=$(LANE_SIGNOFF_DIR) STA_TOP_FILES=$(TOP_SIGNOFF_DIR) \
 	    STA_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) STA_TOP_SIGNOFF=$(TOP_SIGNOFF_DIR) \
