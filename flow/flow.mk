@@ -246,35 +246,49 @@ flow: lane-timing lane-final top-timing check-floorplan-detail top-final
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks on the final netlists. Its misses are the
 # closure work, so every part runs and the target fails at the end. The
-# sign-off runs apply the release bars and write their figures to
-# runs/signoff.csv (SIGNOFF_FLAGS). With make -j 2, the lane's run goes on
-# beside the top's flow; the top's run reads the lane's, so it follows it.
+# sign-off command writes its figures to runs/signoff.csv in one run
+# (SIGNOFF_RECORD) and applies the release bars, which compare the figures
+# with that record, in a run of its own. With make -j 2, the lane's runs go
+# on beside the top's flow, and the top's release run beside sim and sta;
+# the top's runs read the lane's recorded run, so they follow it.
 TOP_SIGNOFF_DIR ?= build/signoff/guthrie_pdu
-SIGNOFF_FLAGS   ?= --release --record
+SIGNOFF_RECORD  ?= --record
 SIGNOFF_CORES   ?= 8
 
-.PHONY: signoff-lane-run signoff-top-run
+.PHONY: signoff-lane-run signoff-top-run signoff-lane-release signoff-top-release signoff-checks
 
 signoff-lane-run: lane-final $(LANE_VIEWS)
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/pdu_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(LANE_SIGNOFF_DIR); \
+	$(SIGNOFF) run signoff/pdu_lane.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(LANE_SIGNOFF_DIR); \
 	    echo $$? > build/signoff/pdu_lane.status
 
 signoff-top-run: top-final views signoff-lane-run
-	$(SIGNOFF) run signoff/guthrie_pdu.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF_DIR); \
+	$(SIGNOFF) run signoff/guthrie_pdu.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF_DIR); \
 	    echo $$? > build/signoff/guthrie_pdu.status
 
-signoff: signoff-lane-run signoff-top-run
+signoff-lane-release: signoff-lane-run
+	$(SIGNOFF) run signoff/pdu_lane.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release_pdu_lane; \
+	    echo $$? > build/signoff/release_pdu_lane.status
+
+signoff-top-release: signoff-top-run
+	$(SIGNOFF) run signoff/guthrie_pdu.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release_guthrie_pdu; \
+	    echo $$? > build/signoff/release_guthrie_pdu.status
+
+signoff-checks: signoff-top-run
 	status=0; \
-	for level in pdu_lane guthrie_pdu; do \
-	    [ "$$(cat build/signoff/$$level.status)" = 0 ] || { echo "signoff: $$level did not pass"; status=1; }; \
-	done; \
 	$(MAKE) -j 1 --no-print-directory -k views-check views-check-selftest || status=1; \
 	$(MAKE) -j 1 --no-print-directory -k sim sta \
 	    SIM_LANE_DB=$(LANE_DIR)/final.odb SIM_TOP_DB=$(TOP_DIR)/final.odb \
 	    STA_LANE_FILES=$(LANE_SIGNOFF_DIR) STA_TOP_FILES=$(TOP_SIGNOFF_DIR) \
 	    STA_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) STA_TOP_SIGNOFF=$(TOP_SIGNOFF_DIR) \
 	    STA_LANE_DATABASE=$(LANE_DIR)/final.odb STA_TOP_DATABASE=$(TOP_DIR)/final.odb || status=1; \
+	echo $$status > build/signoff/checks.status
+
+signoff: signoff-lane-release signoff-top-release signoff-checks
+	@status=0; \
+	for run in pdu_lane guthrie_pdu release_pdu_lane release_guthrie_pdu checks; do \
+	    [ "$$(cat build/signoff/$$run.status)" = 0 ] || { echo "signoff: $$run did not pass"; status=1; }; \
+	done; \
 	exit $$status
 
 # The lane's whole sign-off run on its routed database, every check, mode

@@ -168,7 +168,7 @@ targets:
 | `make model-faults` | Each wrong rule of the models must be caught |
 | `make flow` | The lane to GDS and views, the top through routing, the ECO stage and GDS |
 | `make lane-signoff` | The lane's whole sign-off run on its routed database |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each with the release bars and `--record`, the views and their checks, then `sim` and `sta` on the final netlists (hours; `make -j 2 signoff` runs the lane's sign-off beside the top's flow) |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each with `--record`, then with the release bars, the views and their checks, and `sim` and `sta` on the final netlists (hours; `make -j 2 signoff` runs the lane's sign-off beside the top's flow) |
 | `make views` | Hand-off views of both levels under `build/views/` |
 | `make views-check` | The LEF against the routed DEF and the timing models against flat timing |
 | `make sim` | Gate-level scan shift, four-state reset and domain-off simulations (Icarus) |
