@@ -116,11 +116,28 @@ proc route_eco {block level_dir name} {
         }
         close $stream
     }
-    if {[llength $cells] == 0} {
+    # The router's connectivity check (DRT-0206) names nets whose pins its
+    # wiring does not reach: their wiring is destroyed and they are routed
+    # again, once
+    set nets {}
+    if {[file exists $log]} {
+        set stream [open $log]
+        foreach {- net} [regexp -all -inline {Error: (\S+) \d+ pins? not visited} [read $stream]] {
+            lappend nets $net
+        }
+        close $stream
+    }
+    if {[llength $cells] == 0 && [llength $nets] == 0} {
         error "eco.tcl: detailed route failed: $message"
     }
-    puts "eco rerouting the nets of [lsort -unique $cells]"
+    puts "eco rerouting the nets of [lsort -unique $cells] and [lsort -unique $nets]"
     destroy_cell_wires $block [lsort -unique $cells]
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet [string map {\\ {}} $name]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     detailed_route {*}$route_args
 }
 
@@ -364,11 +381,13 @@ report_paths
 # estimate. The next round sees those nets as routed. A round is judged by
 # its extracted setup and hold misses added together, and is kept only
 # when it gains on the best round before it: route8's second round read
-# -0.771 ns of setup after the first's -0.556 ns. Each round is filled and
-# saved whole, so that the best one becomes the stage's database. Rounds
-# stop when setup and hold are met, when a round gains less than 20 ps, or
-# after ECO_ROUNDS rounds. The first round is always kept, since the
-# routed input has no hold repair.
+# -0.771 ns of setup after the first's -0.556 ns. Each round is saved, so
+# that the best one becomes the stage's database, filled by a session of
+# its own when it is not the last. A round whose detailed route fails is
+# dropped in the same way once an earlier round is kept. Rounds stop when
+# setup and hold are met, when a round gains less than 20 ps, or after
+# ECO_ROUNDS rounds. The first round is always kept, since the routed
+# input has no hold repair.
 proc round_score {setup hold} {
     return [expr {min($setup, 0.0) + min($hold, 0.0)}]
 }
@@ -388,9 +407,9 @@ set antennas 0
 set drc_report ""
 set best_round 0
 set best_score 0.0
+remove_fillers
 while {1} {
     incr eco_round
-    remove_fillers
     set places [cell_places $block]
     set pins   [net_pins $block]
 
@@ -428,28 +447,37 @@ while {1} {
 
     # Detailed route, then up to three antenna rounds
     set name eco_route_r$eco_round
-    route_eco $block $level_dir $name
-    set drc_report $level_dir/${name}_drc.rpt
-    set diode_round 0
-    while {[check_antennas -report_file $level_dir/${name}_antenna_$diode_round.rpt] > 0 && $diode_round < 3} {
-        if {[add_diodes $block] == 0} {
-            break
+    set failed [catch {
+        route_eco $block $level_dir $name
+        set drc_report $level_dir/${name}_drc.rpt
+        set diode_round 0
+        while {[check_antennas -report_file $level_dir/${name}_antenna_$diode_round.rpt] > 0 && $diode_round < 3} {
+            if {[add_diodes $block] == 0} {
+                break
+            }
+            incr diode_round
+            route_eco $block $level_dir ${name}_$diode_round
+            set drc_report $level_dir/${name}_${diode_round}_drc.rpt
         }
-        incr diode_round
-        route_eco $block $level_dir ${name}_$diode_round
-        set drc_report $level_dir/${name}_${diode_round}_drc.rpt
+    } message]
+    if {!$failed} {
+        set antennas [check_antennas -report_file $level_dir/eco_antenna.rpt]
+        set violations [route_violations $drc_report]
+        if {$violations > 0} {
+            set failed 1
+            set message "$violations violations"
+        }
     }
-    set antennas [check_antennas -report_file $level_dir/eco_antenna.rpt]
-    set violations [route_violations $drc_report]
-    if {$violations > 0} {
-        write_db $level_dir/eco_failed.odb
-        error "eco.tcl: round $eco_round's detailed route left $violations violations"
+    if {$failed} {
+        if {$best_round == 0} {
+            write_db $level_dir/eco_failed.odb
+            error "eco.tcl: round $eco_round's detailed route failed: $message"
+        }
+        puts "eco round $eco_round's detailed route failed ($message) and is not kept"
+        break
     }
 
-    # The round's result, filled, as extracted
-    filler_placement $::env(FLOW_FILL_CELLS)
-    global_connect
-    check_placement -verbose
+    # The round's result as extracted
     write_db $level_dir/eco_round.odb
     read_extracted $level_dir $level_dir/eco_round.odb
     report_figures round$eco_round
@@ -493,4 +521,31 @@ if {$best_violations > 0 || $best_unrouted > 0} {
     file rename -force $level_dir/eco_best.odb $level_dir/eco_failed.odb
     error "eco.tcl: detailed route left $best_violations violations and $best_unrouted unrouted nets"
 }
-file rename -force $level_dir/eco_best.odb $level_dir/eco.odb
+
+# Fill. The last round is in this session; an earlier kept round is read
+# and filled by a session of its own.
+if {$best_round == $eco_round} {
+    filler_placement $::env(FLOW_FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    write_db $level_dir/eco.odb
+    file delete $level_dir/eco_best.odb
+} else {
+    set fill [open $level_dir/eco_fill.tcl w]
+    puts $fill [join [list \
+        "set ::clock_tree_built 1" \
+        "set stage_input $level_dir/eco_best.odb" \
+        "source $::env(FLOW_DIR)/load.tcl" \
+        "filler_placement {$::env(FLOW_FILL_CELLS)}" \
+        "global_connect" \
+        "check_placement -verbose" \
+        "write_db $level_dir/eco.odb"] \n]
+    close $fill
+    file delete -force $level_dir/eco.odb
+    exec $::env(OPENROAD_EXE) -exit -no_init -threads 4 -no_splash $level_dir/eco_fill.tcl \
+        > $level_dir/eco_fill.log 2>@1
+    if {![file exists $level_dir/eco.odb]} {
+        error "eco.tcl: filling round $best_round's database failed (eco_fill.log)"
+    }
+    file delete $level_dir/eco_best.odb
+}
