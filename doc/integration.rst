@@ -13,13 +13,15 @@ four times), the command sequencer, the task unit and 12 SRAMs. Lanes 2 and
 Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
-Every figure in these notes comes from run route7 (flow 0007bfd), the best
-routed database so far, that is its routed databases of both levels and the
-sign-off and project checks run on them, unless a table or figure names
-another source. The design is not signed off
-yet (section 14). The main figures are the following.
+Every figure in these notes comes from route9, the run of release 1.0:
+``make -j 2 signoff`` at commit 815042c from a clean clone, which rebuilt
+both levels to GDS and ran the sign-off command and the project's checks on
+them, unless a table or figure names another source. The design is not
+signed off: the top level misses hold at the fast corner by 0.008 ns on one
+endpoint, and the timing model check fails (section 14). The main figures
+are the following.
 
-.. table:: Block summary, route7
+.. table:: Block summary, route9
 
    ========================  ==========================================================
    Item                      Value
@@ -64,8 +66,7 @@ the output column east of them, as the picture below shows.
 
 .. figure:: ../runs/guthrie_pdu_layout.png
 
-   Routed top level of route8 (flow 130578f, same floorplan as route7)
-   without routing, grid and fill: lanes 0 and 1
+   Routed top level of route9 without routing, grid and fill: lanes 0 and 1
    (light) and 2 and 3 (the switched region, darker) in the west column, the
    SRAM rows with their keep-outs, and the standard cells in the streets and
    columns
