@@ -18,7 +18,8 @@ Every figure in these notes comes from route9, the run of release 1.0:
 both levels to GDS and ran the sign-off command and the project's checks on
 them, unless a table or figure names another source. The design is not
 signed off: the top level misses hold at the fast corner by 0.008 ns on one
-endpoint, and the timing model check fails (section 14). The main figures
+endpoint, its LVS finds one short, and the timing model check fails
+(section 14). The main figures
 are the following.
 
 .. table:: Block summary, route9
@@ -28,15 +29,15 @@ are the following.
    ========================  ==========================================================
    Die                       2,870.88 x 1,935.36 um
    Core                      2,810.40 x 1,874.88 um, 30.24 um inside the die
-   Utilization               56.17% (cells of both levels and SRAMs over the core)
+   Utilization               55.72% (cells of both levels and SRAMs over the core)
    Supplies                  ``VDD`` and ``VDD_SW`` at 1.2 V, ``VSS`` common
    Switched domain           Lanes 2 and 3 (``u_lane2``, ``u_lane3``) on ``VDD_SW``
    Signal layers             Metal1 to Metal5
    Grid layers               Metal1 rails, Metal5, TopMetal1 and TopMetal2
    Clocks                    ``clk`` 125 MHz, ``pclk`` 50 MHz, asynchronous
    Modes                     ``func``, ``sw_off``, ``shift``
-   Power on the workload     76.26 mW at the typical corner
-   DRC, LVS, antenna         0 errors, 13 of 13 items pass, 0 nets
+   Power on the workload     71.67 mW at the typical corner
+   DRC, LVS, antenna         0 errors, 12 of 13 items pass (one short), 0 nets
    ========================  ==========================================================
 
 2 Outline and pins
@@ -75,7 +76,7 @@ The signal pins are listed below by edge, with their span along the edge.
 North and south pins are 0.20 x 0.72 um, west and east pins 0.72 x 0.20 um,
 each at the die edge. The LEF gives every pin's exact place.
 
-.. table:: Signal pins by edge, route7
+.. table:: Signal pins by edge, route9
 
    =====  =============================================  ====  ================  =========================
    Edge   Group                                          Pins  Layer             Span (um)
@@ -106,7 +107,7 @@ The chip's top fixes the supply taps. Each is a 30 x 30 um TopMetal2 pin
 centred 15 um inside the die edge. Their centres are listed below, with x
 from the west edge of the die.
 
-.. table:: Supply taps, route7
+.. table:: Supply taps, route9
 
    =====  ==========  =====================================
    Edge   Net         x (um)
@@ -128,18 +129,18 @@ pins at the north and south die edges. The IR figures of section 12 take the
 supply at the taps alone.
 
 The supplies carry the power below on the peak workload (all four lanes at
-full rate, both digests on), from the sign-off power check of route7 at the
+full rate, both digests on), from the sign-off power check of route9 at the
 typical corner. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-.. table:: Supply power, route7
+.. table:: Supply power, route9
 
    ==================  ===========  ===================  ====================
    Supply              Workload     1.25 x workload      Current at 1.25 x
    ==================  ===========  ===================  ====================
-   ``VDD``             69.7 mW      87.1 mW              72.6 mA
+   ``VDD``             65.14 mW     81.4 mW              67.9 mA
    ``VDD_SW``          6.53 mW      8.17 mW              6.8 mA
-   ``VSS`` (block)     76.26 mW     95.3 mW              79.4 mA
+   ``VSS`` (block)     71.67 mW     89.6 mW              74.7 mA
    ==================  ===========  ===================  ====================
 
 4 Power domains and sequencing
@@ -285,13 +286,13 @@ the constraints take from the layout. The chip's share of a path to or from
 a port is therefore measured from that arrival, listed below with the
 widest offset of a port register from it.
 
-.. table:: Clock arrival at the port registers, route7
+.. table:: Clock arrival at the port registers, route9
 
    ========  ==========  ==========  ==========  ===========================
    Clock     Slow        Typical     Fast        Widest offset (slow, limit)
    ========  ==========  ==========  ==========  ===========================
-   ``clk``   3.024 ns    1.929 ns    1.315 ns    0.335 ns (0.5 ns)
-   ``pclk``  0.793 ns    0.509 ns    0.345 ns    0.039 ns (0.6 ns)
+   ``clk``   2.662 ns    1.702 ns    1.162 ns    0.339 ns (0.5 ns)
+   ``pclk``  0.795 ns    0.508 ns    0.343 ns    0.044 ns (0.6 ns)
    ========  ==========  ==========  ==========  ===========================
 
 7 Timing model
@@ -352,7 +353,7 @@ core reset waits with ``apb_pready`` low and completes after it, and a table
 operation after the sweep. The full rules are in Guthrie-PDU Specification,
 section 8. With ``test_mode`` high every reset, the lane resets and the clamp
 come straight from their pins. The four-state reset simulation of the final
-netlist (``make sim-reset``) passed on route7 with no control output unknown
+netlist (``make sim-reset``) passed on route9 with no control output unknown
 over 404 cycles.
 
 9 Scan
@@ -371,10 +372,10 @@ Every flop is a scan flop. Scan uses the pins below.
    ``scan_out``        out    31     Chain outputs, the last register of each chain
    ==================  =====  =====  ==========================================================
 
-No chain leaves its power domain or its clock domain. The chains of route7
+No chain leaves its power domain or its clock domain. The chains of route9
 are listed below.
 
-.. table:: Scan chains, route7
+.. table:: Scan chains, route9
 
    ========  ============  ========  ================  =====================================
    Chains    Domain        Clock     Flops per chain   Logic
@@ -390,8 +391,8 @@ and ``rst_n`` and ``presetn`` held high. Chains 8 to 15 need ``VDD_SW`` on
 and ``pm_clamp_enable`` low, since their outputs pass the clamps. A
 ``scan_out`` bit is defined only once a pattern has been shifted in, and
 must not be read outside scan. The scan shift simulation of the final
-netlist (``make sim-scan``) passed on route7 through all 31 chains, with
-8,512 bits compared and none wrong.
+netlist (``make sim-scan``) passed on route9 through all 31 chains, with
+8,510 bits compared and none wrong.
 
 10 Views
 ========
@@ -451,9 +452,9 @@ control output is unknown and no data word is unknown while its valid is
 high. At the clamps it checks that all 338 nets leaving them are 0 from the
 edge after ``pm_clamp_enable`` rises. These nets are listed from the routed
 database, which also shows that each of the 170 outputs of lane 2 and of lane
-3 reaches the clamps alone. The results of route7 are listed below.
+3 reaches the clamps alone. The results of route9 are listed below.
 
-.. table:: Domain-off simulation, route7
+.. table:: Domain-off simulation, route9
 
    ==============================================  ==============
    Item                                            Result
@@ -477,17 +478,17 @@ current, so the figures at 1.25 times the power are the measured ones times
 drop of each level, their sum (``make sta``) and the limit, all at 1.25 times
 the power. The lane's ``VDD`` figure applies to ``VDD_SW`` for lanes 2 and 3.
 
-.. table:: Static IR drop at 1.25 times the workload's power, route7
+.. table:: Static IR drop at 1.25 times the workload's power, route9
 
    ==========  ============  ===============  ========  ==========  ===========
    Rail        ``pdu_lane``  ``guthrie_pdu``  Sum       Sum (mV)    Limit
    ==========  ============  ===============  ========  ==========  ===========
-   ``VDD``     0.049%        0.789%           0.838%    10.05       2% (24 mV)
+   ``VDD``     0.049%        0.794%           0.843%    10.12       2% (24 mV)
    ``VDD_SW``  0.049%        0.387%           0.436%    5.23        2% (24 mV)
-   ``VSS``     0.061%        0.871%           0.932%    11.18       2% (24 mV)
+   ``VSS``     0.061%        0.793%           0.854%    10.25       2% (24 mV)
    ==========  ============  ===============  ========  ==========  ===========
 
-At the workload's own power the top measures 0.631%, 0.309% and 0.697%, and
+At the workload's own power the top measures 0.635%, 0.309% and 0.634%, and
 the lane 0.039% on ``VDD`` and 0.049% on ``VSS``, each within its share of
 the limit (Guthrie-PDU Specification, section 11).
 
@@ -497,21 +498,21 @@ from the voltage that the sign-off command reports at every cell of the top.
 Inside each lane the lane's own map is added to the drop at the lane's pins,
 and all drops are scaled to 1.25 times the power. SRAMs and keep-outs hold no
 cell and are grey, and a square marks the worst point. Adding point by point
-gives 9.46 mV (0.789%) on ``VDD``, 5.23 mV (0.436%) on ``VDD_SW`` and
-10.45 mV (0.871%) on ``VSS``, at or below the sums of the worst figures
+gives 9.52 mV (0.794%) on ``VDD``, 5.23 mV (0.436%) on ``VDD_SW`` and
+9.52 mV (0.793%) on ``VSS``, at or below the sums of the worst figures
 above.
 
 .. figure:: ../runs/ir_VDD.png
 
-   Static drop on ``VDD`` at 1.25 times the workload's power, route7
+   Static drop on ``VDD`` at 1.25 times the workload's power, route9
 
 .. figure:: ../runs/ir_VDD_SW.png
 
-   Static drop on ``VDD_SW`` at 1.25 times the workload's power, route7
+   Static drop on ``VDD_SW`` at 1.25 times the workload's power, route9
 
 .. figure:: ../runs/ir_VSS.png
 
-   Static drop on ``VSS`` at 1.25 times the workload's power, route7
+   Static drop on ``VSS`` at 1.25 times the workload's power, route9
 
 13 Host and firmware
 ====================
@@ -565,31 +566,28 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-The design is not signed off. Route7's whole sign-off run passes DRC, LVS,
-antenna, the gate-level bench, equivalence, crossings, routing, power, IR,
-hold at every corner and the slew, capacitance and fanout limits, and the
-project's scan, reset and domain-off simulations and IR sum pass on its
-final netlists. The items below stand in the sign-off configuration's list
-of open items with their figures.
+The design is not signed off. Route9's sign-off run of the top level passes
+DRC, antenna, the gate-level bench, equivalence, crossings, routing, power,
+IR, clocks, setup at every corner in every mode and the slew, capacitance
+and fanout limits, and the project's scan, reset and domain-off simulations
+and IR sum pass on its final netlists. The lane passes its whole sign-off
+run. The items below stand in the sign-off configuration's list of open
+items with their figures.
 
-* Setup at the slow corner in ``func`` and ``sw_off`` misses by 0.063 ns on
-  two of 17,522 endpoints (TNS -0.096 ns). One is the early clock gate
-  enable of the R2T word SRAM, the other a sequencer register whose clock
-  arrives late in the tree. The typical and fast corners and ``shift`` are
-  met.
-* The clock slew at the typical corner is 154.1 ps on 2 of 8,304 register
-  clock pins, against 150 ps.
-* Route7 reaches its setup figure through useful skew: 70 registers are
-  clocked up to 0.72 ns later through chains of up to seven buffers, which
-  widens the spread of clock arrival across both levels to 1.36 ns at the
-  slow corner. Hold is met with it.
-* The flow has since moved to a clock trunk from the floorplan without skew
-  chains (route8: spread 0.69 ns, clock slew 133.4 ps, utilization 55.73%,
-  hold met at every corner), but route8 misses setup at slow by 0.771 ns
-  and one capacitance limit, so route7 remains the database of these notes.
-* The Liberty models differ from flat timing by up to 0.234 ns on the top's
-  input hold (section 7), so the chip should time the block's boundary
-  flat until the model check passes.
+* Hold at the fast corner misses by 0.008 ns on one endpoint in every mode,
+  the scan data input of ``u_sequencer.u_free_map.free_bits[39]``. The
+  flow's last ECO round, which repaired it, stopped in detailed routing and
+  was dropped.
+* LVS finds one short, between ``_08965_`` and ``_08987_`` at pins B and C
+  of one ``sg13g2_nor3_1`` near (2,569, 930) um. The router reported no
+  violation there, and the cause is not found.
+* The Liberty models differ from flat timing by up to 0.285 ns on the top's
+  ``tcp_r2t_`` input setup and 1.008 ns on the lane's ``idle`` output hold
+  (section 7), so the chip should time the block's boundary flat until the
+  model check passes.
+* The clock arrival at the top's registers spreads over 1.03 ns at the slow
+  corner (2.27 to 3.30 ns), against 0.69 ns on the earlier route8; its
+  late end is not yet broken down. There is no useful-skew chain.
 * When one session's consecutive commands reach the sequencer out of order,
   the block takes 0.61 commands per cycle instead of 1.0 (first bench, commit
   11c1efa).

@@ -58,3 +58,9 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-24-top-clock-trunk (route8 round 1),eco,-0.556,-27.665,-0.014,0,,
 2026-12-24-top-clock-trunk (route8 round 2),eco,-0.771,-36.414,0.044,0,,3417333
 2026-12-24-top-clock-trunk (route8),final,-0.771,-36.414,0.044,0,0,3417333
+2026-12-24-top-drain-flags (route9 tree),cts,0.000,0.000,,,,3396130
+2026-12-24-top-drain-flags (route9 global route),global_route,-0.201,-1.291,,0,,3409667
+2026-12-24-top-drain-flags (route9 detailed route),detail_route,-1.167,-19.219,-0.037,0,0,
+2026-12-24-top-drain-flags (route9 round 1),eco,-0.287,-0.926,-0.007,0,,3415769
+2026-12-24-top-drain-flags (route9 round 2),eco,0.050,0.000,-0.008,0,,3416862
+2026-12-24-top-drain-flags (route9),final,0.050,0.000,-0.0076,0,0,3416862
