@@ -23,6 +23,7 @@ set block     [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/incremental.tcl
+source $::env(FLOW_DIR)/cut_spacing.tcl
 
 # sta::max_fanout_violation_count crashes once the SPEF is read, so the
 # violators are counted from the report
@@ -402,6 +403,14 @@ if {[info exists ::env(REPAIR_MAX_TRANSITION)]} {
 # (route5 and route6), 75 to 105 ps worse, since changed nets route longer
 # than their Steiner trees
 set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.10}]
+# Hold repair aims above the flow's margin for the same reason. A hold
+# buffer that takes a register's other loads off its output leaves the
+# violating pin on a changed net, whose estimate then carries more
+# capacitance than its route: on route9, rounds 1 and 2 estimated +0.044
+# and +0.050 ns at fast and extracted -0.007 and -0.008 ns on the same
+# scan data input (u_sequencer.u_free_map.free_bits[39]), 51 to 58 ps
+# apart. The aim is 60 ps above the margin.
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.06}]
 set eco_round 0
 set antennas 0
 set drc_report ""
@@ -424,7 +433,7 @@ while {1} {
     # route cannot do on stored guides (GRT-0703)
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     report_figures setup
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $hold_margin
     report_figures hold
 
     # Sizing for setup and the hold buffers leave a few new slew and load misses
@@ -447,6 +456,7 @@ while {1} {
 
     # Detailed route, then up to three antenna rounds
     set name eco_route_r$eco_round
+    set close_left 0
     set failed [catch {
         route_eco $block $level_dir $name
         set drc_report $level_dir/${name}_drc.rpt
@@ -458,6 +468,25 @@ while {1} {
             incr diode_round
             route_eco $block $level_dir ${name}_$diode_round
             set drc_report $level_dir/${name}_${diode_round}_drc.rpt
+        }
+        # Cuts that layout extraction would join (cut_spacing.tcl): both
+        # nets of each pair are routed again, once
+        set pairs [close_cuts $block]
+        puts "eco round $eco_round: [llength $pairs] pairs of close cuts"
+        if {[llength $pairs] > 0} {
+            foreach pair $pairs {
+                puts "eco close cuts: $pair"
+                foreach net_name [lrange $pair 1 2] {
+                    set net [$block findNet $net_name]
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                }
+            }
+            route_eco $block $level_dir ${name}_cuts
+            set drc_report $level_dir/${name}_cuts_drc.rpt
+            set close_left [llength [close_cuts $block]]
+            puts "eco round $eco_round: $close_left pairs of close cuts after routing them again"
         }
     } message]
     if {!$failed} {
@@ -494,6 +523,7 @@ while {1} {
         set best_violations $violations
         set best_unrouted   [unrouted_nets $block]
         set best_antennas   $antennas
+        set best_close      $close_left
         report_design_area
         report_wns -digits 3
         report_tns -digits 3
@@ -514,7 +544,7 @@ while {1} {
 # Checks of the kept round
 # ----------------------------------------------------------------------------
 
-puts "eco route violations $best_violations unrouted $best_unrouted antennas $best_antennas rounds $eco_round kept $best_round"
+puts "eco route violations $best_violations unrouted $best_unrouted antennas $best_antennas close cuts $best_close rounds $eco_round kept $best_round"
 
 # A failed route is kept for inspection under its own name
 if {$best_violations > 0 || $best_unrouted > 0} {

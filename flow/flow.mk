@@ -130,7 +130,7 @@ $(eval $(call stage,TOP_GRT_RUN,$(TOP_DIR),global_route,flow/global_route.tcl,$(
 $(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),detail_route,flow/detail_route.tcl,$(TOP_DIR)/global_route.odb $(TOP_INPUTS)))
 
 # Repair on the extracted routed top, rerouted incrementally
-$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),eco,flow/eco.tcl,$(TOP_DIR)/detail_route.odb flow/incremental.tcl $(TOP_INPUTS)))
+$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),eco,flow/eco.tcl,$(TOP_DIR)/detail_route.odb flow/incremental.tcl flow/cut_spacing.tcl $(TOP_INPUTS)))
 
 TOP_FINAL = $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
             $(TOP_DIR)/parasitics/slow.spef $(TOP_DIR)/parasitics/fast.spef \
@@ -237,9 +237,18 @@ lane-early: $(LANE_DIR)/global_place.odb
 top-early: $(TOP_DIR)/global_place.odb
 	$(SIGNOFF) run signoff/guthrie_pdu.toml --early $(TOP_DIR)/global_place.odb
 
+# The ECO's close-cut search on drawn cases (the script says which)
+.PHONY: cut-spacing-selftest
+cut-spacing-selftest:
+	mkdir -p $(TOP_DIR)
+	$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/scripts/cut_spacing_selftest.tcl RUN_LOG_NAME_STEM=cut_spacing_selftest run \
+	    > $(TOP_DIR)/cut_spacing_selftest.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/cut_spacing_selftest.log; exit 1; }
+	grep '^cut spacing selftest' $(TOP_DIR)/cut_spacing_selftest.log
+
 # CI: the lane to its views, the top through global placement, then the
 # checks and both levels' early sign-off
-ci-flow: lane-check top-check check-floorplan lane-early top-early
+ci-flow: lane-check top-check check-floorplan lane-early top-early cut-spacing-selftest
 
 flow: lane-timing lane-final top-timing check-floorplan-detail top-final
 
