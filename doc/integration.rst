@@ -16,28 +16,29 @@ and the architecture in Guthrie-PDU Specification.
 Every figure in these notes comes from route9, the run of release 1.0:
 ``make -j 2 signoff`` at commit 815042c from a clean clone, which rebuilt
 both levels to GDS and ran the sign-off command and the project's checks on
-them, unless a table or figure names another source. The design is not
-signed off: the top level misses hold at the fast corner by 0.008 ns on one
-endpoint, its LVS finds one short, and the timing model check fails
-(section 14). The main figures
-are the following.
+them, unless a table or figure names another source. Route10 (commit
+d564b92) redid route9's ECO and every later stage with a changed ECO and
+gives SIGNOFF PASS on both levels; the block summary and section 14 give
+its figures, and the other tables stay on route9, whose pins, taps, chains
+and grid route10 keeps. The timing model check still fails (section 14).
+The main figures are the following.
 
-.. table:: Block summary, route9
+.. table:: Block summary, route10
 
    ========================  ==========================================================
    Item                      Value
    ========================  ==========================================================
    Die                       2,870.88 x 1,935.36 um
    Core                      2,810.40 x 1,874.88 um, 30.24 um inside the die
-   Utilization               55.72% (cells of both levels and SRAMs over the core)
+   Utilization               55.92% (cells of both levels and SRAMs over the core)
    Supplies                  ``VDD`` and ``VDD_SW`` at 1.2 V, ``VSS`` common
    Switched domain           Lanes 2 and 3 (``u_lane2``, ``u_lane3``) on ``VDD_SW``
    Signal layers             Metal1 to Metal5
    Grid layers               Metal1 rails, Metal5, TopMetal1 and TopMetal2
    Clocks                    ``clk`` 125 MHz, ``pclk`` 50 MHz, asynchronous
    Modes                     ``func``, ``sw_off``, ``shift``
-   Power on the workload     71.67 mW at the typical corner
-   DRC, LVS, antenna         0 errors, 12 of 13 items pass (one short), 0 nets
+   Power on the workload     71.68 mW at the typical corner
+   DRC, LVS, antenna         0 errors, 13 of 13 items pass, 0 nets
    ========================  ==========================================================
 
 2 Outline and pins
@@ -478,14 +479,14 @@ current, so the figures at 1.25 times the power are the measured ones times
 drop of each level, their sum (``make sta``) and the limit, all at 1.25 times
 the power. The lane's ``VDD`` figure applies to ``VDD_SW`` for lanes 2 and 3.
 
-.. table:: Static IR drop at 1.25 times the workload's power, route9
+.. table:: Static IR drop at 1.25 times the workload's power, route10
 
    ==========  ============  ===============  ========  ==========  ===========
    Rail        ``pdu_lane``  ``guthrie_pdu``  Sum       Sum (mV)    Limit
    ==========  ============  ===============  ========  ==========  ===========
-   ``VDD``     0.049%        0.794%           0.843%    10.12       2% (24 mV)
+   ``VDD``     0.049%        0.793%           0.842%    10.10       2% (24 mV)
    ``VDD_SW``  0.049%        0.387%           0.436%    5.23        2% (24 mV)
-   ``VSS``     0.061%        0.793%           0.854%    10.25       2% (24 mV)
+   ``VSS``     0.061%        0.792%           0.853%    10.23       2% (24 mV)
    ==========  ============  ===============  ========  ==========  ===========
 
 At the workload's own power the top measures 0.635%, 0.309% and 0.634%, and
@@ -498,21 +499,21 @@ from the voltage that the sign-off command reports at every cell of the top.
 Inside each lane the lane's own map is added to the drop at the lane's pins,
 and all drops are scaled to 1.25 times the power. SRAMs and keep-outs hold no
 cell and are grey, and a square marks the worst point. Adding point by point
-gives 9.52 mV (0.794%) on ``VDD``, 5.23 mV (0.436%) on ``VDD_SW`` and
-9.52 mV (0.793%) on ``VSS``, at or below the sums of the worst figures
+gives 9.52 mV (0.793%) on ``VDD``, 5.23 mV (0.436%) on ``VDD_SW`` and
+9.51 mV (0.792%) on ``VSS``, at or below the sums of the worst figures
 above.
 
 .. figure:: ../runs/ir_VDD.png
 
-   Static drop on ``VDD`` at 1.25 times the workload's power, route9
+   Static drop on ``VDD`` at 1.25 times the workload's power, route10
 
 .. figure:: ../runs/ir_VDD_SW.png
 
-   Static drop on ``VDD_SW`` at 1.25 times the workload's power, route9
+   Static drop on ``VDD_SW`` at 1.25 times the workload's power, route10
 
 .. figure:: ../runs/ir_VSS.png
 
-   Static drop on ``VSS`` at 1.25 times the workload's power, route9
+   Static drop on ``VSS`` at 1.25 times the workload's power, route10
 
 13 Host and firmware
 ====================
@@ -566,28 +567,30 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-The design is not signed off. Route9's sign-off run of the top level passes
-DRC, antenna, the gate-level bench, equivalence, crossings, routing, power,
-IR, clocks, setup at every corner in every mode and the slew, capacitance
-and fanout limits, and the project's scan, reset and domain-off simulations
-and IR sum pass on its final netlists. The lane passes its whole sign-off
-run. The items below stand in the sign-off configuration's list of open
-items with their figures.
+Route10 gives SIGNOFF PASS on both levels in whole sign-off runs recorded
+with ``--record``: the top level in ``func``, ``sw_off`` and ``shift`` at
+every corner (setup +0.091 ns and hold +0.036 ns at worst), DRC 0, LVS 13
+of 13 items, antenna 0, and the lane in both of its modes. Route10 is not
+a rebuild from a clean clone: it keeps route9's stages up to the detailed
+route. The items below stand open.
 
-* Hold at the fast corner misses by 0.008 ns on one endpoint in every mode,
-  the scan data input of ``u_sequencer.u_free_map.free_bits[39]``. The
-  flow's last ECO round, which repaired it, stopped in detailed routing and
-  was dropped.
-* LVS finds one short, between ``_08965_`` and ``_08987_`` at pins B and C
-  of one ``sg13g2_nor3_1`` near (2,569, 930) um. The router reported no
-  violation there, and the cause is not found.
-* The Liberty models differ from flat timing by up to 0.285 ns on the top's
-  ``tcp_r2t_`` input setup and 1.008 ns on the lane's ``idle`` output hold
-  (section 7), so the chip should time the block's boundary flat until the
-  model check passes.
-* The clock arrival at the top's registers spreads over 1.03 ns at the slow
-  corner (2.27 to 3.30 ns), against 0.69 ns on the earlier route8; its
-  late end is not yet broken down. There is no useful-skew chain.
+* Route9 (release 1.0) missed hold at the fast corner by 0.008 ns on one
+  scan data input and had one LVS short between two nets whose Via1 cuts
+  faced each other across 220 nm at one ``sg13g2_nor3_1``, which the kit's
+  Magic GDS input reads as one contact. Route10's ECO aims hold repair 60
+  ps higher and routes such nets again; a chip-level LVS with the same
+  rules should see no such pair in this block.
+* The Liberty models differ from flat timing by up to 0.254 ns on the top's
+  ``tcp_rx`` input hold and 1.008 ns on the lane's ``idle`` output hold, at
+  slow on route10 (section 7), so the chip should time the block's boundary
+  flat until the model check passes.
+* The clock arrival at the top's registers spreads over 1.02 ns at the slow
+  corner on route10 (2.27 to 3.30 ns), against 0.69 ns on the earlier
+  route8; its late end is not yet broken down. There is no useful-skew
+  chain.
+* Route10 is not a rebuild from a clean clone. Two runs of one flow in
+  different checkouts differed from global route on, so a clean rebuild
+  can give other figures.
 * When one session's consecutive commands reach the sequencer out of order,
   the block takes 0.61 commands per cycle instead of 1.0 (first bench, commit
   11c1efa).
