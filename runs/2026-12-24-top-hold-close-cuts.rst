@@ -136,6 +136,10 @@ Clock spread at slow                           1.03 ns                     1.02 
 Flat timing, ``func`` (``make sta``), hold     +0.129 / +0.085 / -0.008    +0.173 / +0.105 / +0.051
 =============================================  ==========================  ==========================
 
+The top's run with the release bars, which compares the figures with the
+recorded run, also gives SIGNOFF PASS (30 passed). ``make signoff`` ends
+with an error only because the model check below fails.
+
 ``make sim`` on route10's final netlists: scan shift 8,510 bits with no
 mismatch, four-state reset 404 cycles with no error, domain-off 98
 commands with no error or unknown. ``make views-check``: the LEF check

@@ -7,14 +7,39 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Routed top level of route9, the run of release 1.0, without routing, grid and fill: lanes 0 and 1 and the switched lanes 2 and 3 in the west column, the six SRAM rows with their keep-outs, and the standard cells in the three streets, the arbiter column and the output column](runs/guthrie_pdu_layout.png)
+![Routed top level of route10 without routing, grid and fill: lanes 0 and 1 and the switched lanes 2 and 3 in the west column, the six SRAM rows with their keep-outs, and the standard cells in the three streets, the arbiter column and the output column](runs/guthrie_pdu_layout.png)
 
-**The design is not signed off.** Release 1.0 (below) rebuilt both levels
-from a clean clone. The lane partition passes its sign-off run. The top
-level passes every sign-off check but two: hold at the fast corner misses
-by 0.008 ns on one scan data input, and LVS finds one short between two
-nets at one cell. The timing models of both levels also miss their own
-check against flat timing. Every miss stands in `signoff/pending`.
+**Status.** Route10 gives SIGNOFF PASS on both levels in whole sign-off
+runs recorded with `--record` (`func`, `sw_off` and `shift`, every corner)
+and in their runs with the release bars.
+Route10 is not a rebuild from a clean clone: it takes release 1.0's
+database up to the detailed route and redoes the ECO and every later stage
+with the flow of commit 01c2cba. Release 1.0 (route9, tag `v1.0`) stays the
+last clean-clone release, and it is not signed off. The timing models of
+both levels still miss their own check against flat timing, which stands
+in `signoff/pending`.
+
+## Route10
+
+Route10 is `make -j 2 signoff` in the clone of release 1.0, after commit
+01c2cba changed the ECO (`flow/eco.tcl`, `flow/cut_spacing.tcl`): hold
+repair aims 60 ps above the flow's margin, and nets whose via cuts face
+another net's across 220 nm or less, which the kit's Magic GDS input closes
+into one contact, are routed again. Every stage up to the detailed route
+kept route9's database (flow 815042c), since their inputs did not change;
+the ECO, the final stage, the views, both levels' sign-off runs, the view
+checks, `make sim` and `make sta` ran again. The run was stopped once after
+the views and restarted at commit d564b92, which removed the top's hold and
+LVS rows from the pending list before the top's sign-off run; no stage was
+redone. The run record "Hold aim of the ECO and close via cuts (route10)"
+gives the causes and the stages. `make signoff` itself ends with an error,
+since the timing model check fails (listed as open below); every other
+check of the run passes.
+
+| Level | Recorded run | Release run |
+|---|---|---|
+| `pdu_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `guthrie_pdu` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
 ## Release 1.0
 
@@ -22,51 +47,46 @@ Release 1.0 is route9: `make -j 2 signoff` in a clean clone with an empty
 build folder, started at commit 815042c, whose flow and RTL every stage
 used. During the run the pending list was brought up to date twice
 (e926849, 8f60875), before the top's release run; the tag `v1.0` marks
-8f60875, which builds the same results as 815042c. The run rebuilt both
-levels to GDS, ran the ECO, the sign-off command on each level with
-`--record` and then with the release bars, the view checks, `make sim` and
-`make sta`. Its figures are in `runs/signoff.csv` and below; the run record
-"Drain flag by street, chain removal and kept ECO rounds" gives the stages.
-
-| Level | Recorded run | Release run |
-|---|---|---|
-| `pdu_lane` | SIGNOFF PASS | SIGNOFF PASS |
-| `guthrie_pdu` | SIGNOFF FAIL: slack (hold at fast) and LVS (one short) | SIGNOFF FAIL: the same, listed as open |
+8f60875, which builds the same results as 815042c. The lane gave SIGNOFF
+PASS; the top gave SIGNOFF FAIL on hold at fast (-0.008 ns on one scan
+data input) and one LVS short, both of which route10 removes. Its figures
+are in the run record "Drain flag by street, chain removal and kept ECO
+rounds".
 
 ## Targets and results
 
 Each target has one row, with the run that gives its figure and its
-commit. Route9 is the release run above (commit 815042c, tag `v1.0`).
+commit. Route10 is the run above (commit d564b92, flow of 01c2cba).
 Sign-off figures are with extracted parasitics and propagated clocks, at
 slow / typical / fast. The history of every figure is in `runs/`.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Commands per cycle, burst in CmdSN order | at least 1.0 | 1.00 | route9 sign-off, bench `workload` | 815042c |
-| Decision latency | at most 10 edges | 8 | route9 sign-off, bench `latency` | 815042c |
-| Bench runs passing, top | all | 14 of 14 items | route9 sign-off | 815042c |
-| Mutants caught, top (all, control) | 85%, 70% | 100%, 95% | route9 sign-off | 815042c |
-| Coverage, top (lines / branches) | 90% / 90% | 99.6% / 98.8% | route9 sign-off | 815042c |
-| Cells, top level (buffers and ties aside) | at most 87,000 (1.5 x 58,000) | 41,582 | route9 sign-off | 815042c |
-| Lane sign-off, every check, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS; setup +0.166 / +1.159 / +1.429, hold +0.190 / +0.108 / +0.047 ns | route9 | 815042c |
-| Top sign-off, every check, all modes and corners | SIGNOFF PASS | SIGNOFF FAIL: slack and LVS | route9 | 815042c |
-| Top setup, `func` and `sw_off` | 0 ns | +0.050 / +1.667 / +2.367 | route9 | 815042c |
-| Top setup, `shift` | 0 ns | +1.537 / +4.231 / +5.674 | route9 | 815042c |
-| Top hold, every mode | 0 ns | +0.129 / +0.085 / -0.008 (one endpoint, `u_sequencer.u_free_map.free_bits[39]` scan data input) | route9 | 815042c |
-| Top slew, capacitance and fanout pins over | 0 | 0 / 0 / 0 | route9 | 815042c |
-| Clock slew at register pins, typical | 150 ps | 130.4 ps, none over | route9 | 815042c |
-| Port register offset from the mean clock arrival, `clk` at slow | 0.5 ns | 0.339 ns | route9 | 815042c |
-| Clock insertion at slow, top registers / SRAM pins / lane registers | none set | 2.27 to 3.30 / 2.39 to 2.65 / 2.59 to 2.76 ns, spread 1.03 ns | route9, `make sta` | 815042c |
-| Useful-skew delay chains on register clock pins | none (integration) | none | route9 | 815042c |
-| Top DRC / LVS / antenna nets | 0 / 13 of 13 / 0 | 0 / 12 of 13 (one short) / 0 | route9 | 815042c |
-| Die area | at most 5,556,200 um2 | 5,556,186 um2 | route9 | 815042c |
-| Utilization, all levels' cells and SRAMs over the core | 55.5% to 56.5% | 55.72% | route9, `make sta` | 815042c |
-| Static IR drop per level, VDD / VDD_SW / VSS | 1.1% top, 0.5% lane | top 0.635% / 0.309% / 0.634%, lane 0.039% / 0.039% / 0.049% | route9 | 815042c |
-| Static IR drop summed over both levels at 1.25 times the power | 2% | 0.843% / 0.436% / 0.854% | route9, `make sta` | 815042c |
-| Power on the workload, typical | none set | 71.67 mW (clock 31.6 mW) | route9 | 815042c |
-| Flat timing across both levels, `func` | 0 ns | setup +0.050 / +1.607 / +2.322, hold +0.129 / +0.085 / -0.008 | route9, `make sta` | 815042c |
-| Scan shift, four-state reset, domain-off on the final netlists | pass | pass (8,510 bits, 404 cycles, 98 commands) | route9, `make sim` | 815042c |
-| Hand-off views: LEF check / model check | both pass | LEF passes on both levels; model check fails by up to 0.285 ns (top) and 1.008 ns (lane) | route9, `make views-check` | 815042c |
+| Commands per cycle, burst in CmdSN order | at least 1.0 | 1.00 | route10 sign-off, bench `workload` | d564b92 |
+| Decision latency | at most 10 edges | 8 | route10 sign-off, bench `latency` | d564b92 |
+| Bench runs passing, top | all | 14 of 14 items | route10 sign-off | d564b92 |
+| Mutants caught, top (all, control) | 85%, 70% | 100%, 95% | route10 sign-off | d564b92 |
+| Coverage, top (lines / branches) | 90% / 90% | 99.6% / 98.8% | route10 sign-off | d564b92 |
+| Cells, top level (buffers and ties aside) | at most 87,000 (1.5 x 58,000) | 41,582 | route10 sign-off | d564b92 |
+| Lane sign-off, every check, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS; setup +0.166 / +1.159 / +1.429, hold +0.190 / +0.108 / +0.047 ns | route10 | d564b92 |
+| Top sign-off, every check, all modes and corners | SIGNOFF PASS | SIGNOFF PASS | route10 | d564b92 |
+| Top setup, `func` and `sw_off` | 0 ns | +0.091 / +1.663 / +2.395 | route10 | d564b92 |
+| Top setup, `shift` | 0 ns | +1.530 / +4.201 / +5.664 | route10 | d564b92 |
+| Top hold, every mode | 0 ns | +0.198 / +0.095 / +0.036 | route10 | d564b92 |
+| Top slew, capacitance and fanout pins over | 0 | 0 / 0 / 0 | route10 | d564b92 |
+| Clock slew at register pins, typical | 150 ps | 130.3 ps, none over | route10 | d564b92 |
+| Port register offset from the mean clock arrival, `clk` at slow | 0.5 ns | 0.336 ns | route10 | d564b92 |
+| Clock insertion at slow, top registers / SRAM pins / lane registers | none set | 2.27 to 3.30 / 2.37 to 2.65 / 2.59 to 2.76 ns, spread 1.02 ns | route10, `make sta` | d564b92 |
+| Useful-skew delay chains on register clock pins | none (integration) | none | route10 | d564b92 |
+| Top DRC / LVS / antenna nets | 0 / 13 of 13 / 0 | 0 / 13 of 13 / 0 | route10 | d564b92 |
+| Die area | at most 5,556,200 um2 | 5,556,186 um2 | route10 | d564b92 |
+| Utilization, all levels' cells and SRAMs over the core | 55.5% to 56.5% | 55.92% | route10, `make sta` | d564b92 |
+| Static IR drop per level, VDD / VDD_SW / VSS | 1.1% top, 0.5% lane | top 0.635% / 0.309% / 0.634%, lane 0.039% / 0.039% / 0.049% | route10 | d564b92 |
+| Static IR drop summed over both levels at 1.25 times the power | 2% | 0.842% / 0.436% / 0.853% | route10, `make sta` | d564b92 |
+| Power on the workload, typical | none set | 71.68 mW | route10 | d564b92 |
+| Flat timing across both levels, `func` | 0 ns | setup +0.091 / +1.602 / +2.350, hold +0.173 / +0.105 / +0.051 | route10, `make sta` | d564b92 |
+| Scan shift, four-state reset, domain-off on the final netlists | pass | pass (8,510 bits, 404 cycles, 98 commands) | route10, `make sim` | d564b92 |
+| Hand-off views: LEF check / model check | both pass | LEF passes on both levels; model check fails by up to 0.254 ns (top) and 1.008 ns (lane) | route10, `make views-check` | d564b92 |
 
 ## Closed and open
 
@@ -89,29 +109,29 @@ Closed:
   floorplan, repair's buffer chains removed at the tree, repair on the
   global routes with the extraction's capacitance, detailed route without
   violation, the ECO stage in rounds that keeps only a gaining round, and
-  GDS with the SRAMs and lanes merged. Setup is met at every corner in every
-  mode, with no useful-skew chain.
-- Size, utilization, clocks, electrical limits, DRC, antenna, IR and power.
-- The project's own checks (`make sim`, `make sta`, `make views-check`),
-  each seen to fail on a bad input.
+  GDS with the SRAMs and lanes merged. Setup and hold are met at every
+  corner in every mode, with no useful-skew chain; the ECO's hold repair
+  aims above the flow's margin, and no two nets' via cuts face each other
+  across 220 nm or less.
+- The top level's whole sign-off run: SIGNOFF PASS on route10, recorded.
+- Size, utilization, clocks, electrical limits, DRC, LVS, antenna, IR and
+  power.
+- The project's own checks (`make sim`, `make sta`, `make views-check`,
+  `make cut-spacing-selftest`), each seen to fail on a bad input.
 - The UPF of both domains (`power/guthrie_pdu.upf`), and the integration
   notes (`doc/integration.rst`).
 
 Open (each miss stands in `signoff/pending` with its figure):
-- Hold at the fast corner: -0.008 ns on one endpoint of route9 (a scan data
-  input of `u_sequencer.u_free_map`), in every mode. The ECO's third round,
-  which repaired it, stopped in detailed routing on the router's
-  connectivity check (DRT-0206) on five nets, also after they were routed
-  again, and was dropped for the second round.
-- LVS: one short between `_08965_` and `_08987_` at pins B and C of one
-  `sg13g2_nor3_1` (2,569 x 930 um). The ECO's detailed route of that round
-  reported no violation; the cause is not found. A preview of the same flow
-  in the working build has no short.
 - The timing model: OpenROAD's `write_timing_model` sets the derates aside
   and gives each output one clock-to-output arc for setup and hold, so the
-  model's port slacks differ from flat timing by up to 0.285 ns (top,
-  `tcp_r2t_` input setup at slow) and 1.008 ns (lane, `idle` output hold),
-  against the check's 50 ps.
+  model's port slacks differ from flat timing by up to 0.254 ns (top,
+  `tcp_rx` input hold at slow) and 1.008 ns (lane, `idle` output hold at
+  slow), against the check's 50 ps (route10).
+- A rebuild from a clean clone with the flow of 01c2cba has not been run:
+  route10 reuses route9's stages up to the detailed route. Two runs of one
+  flow in different checkouts (route9 and a preview in the working build)
+  differed from global route on, so a clean rebuild's figures can differ
+  from route10's.
 - Throughput when one session's consecutive commands reach the sequencer out
   of order: 0.61 commands per cycle.
 - `scan_out` is the last register of each chain and is unknown until a
