@@ -18,8 +18,9 @@ Every figure in these notes comes from route9, the run of release 1.0:
 both levels to GDS and ran the sign-off command and the project's checks on
 them, unless a table or figure names another source. Route10 (commit
 d564b92) redid route9's ECO and every later stage with a changed ECO and
-gives SIGNOFF PASS on both levels; the block summary and section 14 give
-its figures, and the other tables stay on route9, whose pins, taps, chains
+gives SIGNOFF PASS on both levels; the block summary, the layout picture,
+the IR results of section 12 and section 14 give its figures, and the
+other tables stay on route9, whose pins, taps, chains
 and grid route10 keeps. The timing model check still fails (section 14).
 The main figures are the following.
 
@@ -68,7 +69,7 @@ the output column east of them, as the picture below shows.
 
 .. figure:: ../runs/guthrie_pdu_layout.png
 
-   Routed top level of route9 without routing, grid and fill: lanes 0 and 1
+   Routed top level of route10 without routing, grid and fill: lanes 0 and 1
    (light) and 2 and 3 (the switched region, darker) in the west column, the
    SRAM rows with their keep-outs, and the standard cells in the streets and
    columns
