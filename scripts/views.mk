@@ -97,16 +97,40 @@ $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)/$(1)_$(corner).spef): $(VIEW
 	cp $$< $$@
 endef
 
-# $(call views_model,LEVEL,CORNER): Liberty model in func, one corner a session
+# $(call views_model_slacks,LEVEL,CORNER,MODEL,CONDITION,GROUPS,ARCS):
+# timing through a model, worst slack per group and, with ARCS, per port
+views_model_slacks = \
+	mkdir -p $(VIEWS_WORK); \
+	SIGNOFF_MODE=func VIEWS_SIDE=model VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY="$(views_liberty_$(2))" \
+	VIEWS_SDC=constraints/$(1).sdc VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEWS_MODEL=$(3) VIEWS_CONDITION=$(4) \
+	VIEWS_GROUPS="$(views_groups_$(1))" VIEWS_RESULT=$(5) $(if $(6),VIEWS_ARCS=$(6) VIEWS_TRANSITIONS="$(VIEWS_TRANSITIONS)") \
+	    $(VIEWS_STA) scripts/views/port_slacks.tcl > $(basename $(5))_check.log 2>&1 \
+	    || { tail -20 $(basename $(5))_check.log; exit 1; }
+
+# Input transitions (ns) of the fitted model's constraint tables
+VIEWS_TRANSITIONS := 0.02 0.1 0.3 0.6 1.0
+
+# $(call views_model,LEVEL,CORNER): Liberty model in func, one corner a
+# session: write_timing_model's model, its slack per port and edge without
+# drivers, and the model fitted to flat timing's (fit_model.py)
 define views_model
-$(VIEWS_DIR)/$(1)/$(1)_$(2).lib: $(views_db_$(1)) $(views_parasitics_$(1))/$(2).spef constraints/$(1).sdc \
+$(VIEWS_WORK)/$(1)_$(2)_written.lib: $(views_db_$(1)) $(views_parasitics_$(1))/$(2).spef constraints/$(1).sdc \
         scripts/views/timing_model.tcl $(call views_lane_model_$(1),$(2))
-	@mkdir -p $$(@D) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS_WORK)
 	SIGNOFF_MODE=func VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_DATABASE=$(views_db_$(1)) \
 	VIEWS_LIBERTY="$(call views_liberty,$(1),$(2))" VIEWS_SDC=constraints/$(1).sdc \
 	VIEWS_SPEF=$(views_parasitics_$(1))/$(2).spef VIEWS_OUT=$$@ \
 	    $(VIEWS_OPENROAD) scripts/views/timing_model.tcl > $(VIEWS_WORK)/$(1)_$(2)_model.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/$(1)_$(2)_model.log; exit 1; }
+
+$(VIEWS_WORK)/$(1)_$(2)_written_arcs.txt: $(VIEWS_WORK)/$(1)_$(2)_written.lib $(VIEWS_DIR)/$(1)/$(1).v \
+        constraints/$(1).sdc scripts/views/port_slacks.tcl scripts/views/port_budgets.sdc
+	$(call views_model_slacks,$(1),$(2),$(VIEWS_WORK)/$(1)_$(2)_written.lib,transitions,$(VIEWS_WORK)/$(1)_$(2)_written.txt,$(VIEWS_WORK)/$(1)_$(2)_written_arcs.txt)
+
+$(VIEWS_DIR)/$(1)/$(1)_$(2).lib: $(VIEWS_WORK)/$(1)_$(2)_written.lib $(VIEWS_WORK)/$(1)_$(2)_written_arcs.txt \
+        $(VIEWS_WORK)/$(1)_$(2)_flat_arcs.txt scripts/views/fit_model.py
+	@mkdir -p $$(@D)
+	python3 scripts/views/fit_model.py $$(word 1,$$^) $$(word 2,$$^) $$(word 3,$$^) $$@ --label "$(1) $(2)"
 endef
 
 # $(call views_sdc,LEVEL,MODE): constraints of one mode as the timer holds them
@@ -153,40 +177,59 @@ views_groups_pdu_lane    := rx_* desc_* rst_n *_enable restart idle resync *_err
 VIEWS_MODEL_TOLERANCE := 0.050
 VIEWS_FLAT_CORNER     ?=
 
-# $(call views_port_slacks,LEVEL,CORNER): flat timing from the level's own
-# netlists and parasitics (the top's through scripts/sta/flat.tcl), and
-# timing through the model, both in func
+# Conditions of the model check: the constraints' drivers and loads, and a
+# small driver on every input with 0.1 pF on every output. The model is
+# fitted in a third, without drivers, which the check does not use.
+VIEWS_CONDITIONS     := budgets loaded
+views_suffix_budgets :=
+views_suffix_loaded  := _loaded
+views_suffix_transitions := _transitions
+
+# $(call views_port_slacks,LEVEL,CORNER,CONDITION): flat timing from the
+# level's own netlists and parasitics (the top's through scripts/sta/flat.tcl),
+# with slack per port for the fit in condition transitions, and timing
+# through the fitted model, both in func
 define views_port_slacks
-$(VIEWS_WORK)/$(1)_$(2)_flat.txt: $(views_netlist_$(1)) $(views_parasitics_$(1))/$(2).spef \
+$(VIEWS_WORK)/$(1)_$(2)_flat$(views_suffix_$(3)).txt $(if $(filter transitions,$(3)),$(VIEWS_WORK)/$(1)_$(2)_flat_arcs.txt) &: \
+        $(views_netlist_$(1)) $(views_parasitics_$(1))/$(2).spef \
         $(VIEWS_LANE_NETLIST) $(VIEWS_LANE_PARASITICS)/$(2).spef constraints/$(1).sdc \
         scripts/views/port_slacks.tcl scripts/views/port_budgets.sdc scripts/sta/flat.tcl
 	@mkdir -p $(VIEWS_WORK)
 	SIGNOFF_MODE=func VIEWS_SIDE=flat VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY="$(views_liberty_$(2))" \
 	VIEWS_SDC=constraints/$(1).sdc VIEWS_NETLIST=$(views_netlist_$(1)) VIEWS_SPEF=$(views_parasitics_$(1))/$(2).spef \
-	VIEWS_GROUPS="$(views_groups_$(1))" VIEWS_RESULT=$$@ \
+	VIEWS_CONDITION=$(3) VIEWS_GROUPS="$(views_groups_$(1))" VIEWS_RESULT=$(VIEWS_WORK)/$(1)_$(2)_flat$(views_suffix_$(3)).txt \
+	$(if $(filter transitions,$(3)),VIEWS_ARCS=$(VIEWS_WORK)/$(1)_$(2)_flat_arcs.txt VIEWS_TRANSITIONS="$(VIEWS_TRANSITIONS)") \
 	STA_LIBERTY="$(2) {$(views_liberty_$(2))}" STA_LANE_NETLIST=$(VIEWS_LANE_NETLIST) STA_TOP_NETLIST=$(VIEWS_TOP_NETLIST) \
 	STA_LANE_SPEF="$(2) $(VIEWS_LANE_PARASITICS)/$(2).spef" STA_TOP_SPEF="$(2) $(VIEWS_TOP_PARASITICS)/$(2).spef" \
-	    $(VIEWS_STA) scripts/views/port_slacks.tcl > $(VIEWS_WORK)/$(1)_$(2)_flat.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/$(1)_$(2)_flat.log; exit 1; }
+	    $(VIEWS_STA) scripts/views/port_slacks.tcl > $(VIEWS_WORK)/$(1)_$(2)_flat$(views_suffix_$(3)).log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$(1)_$(2)_flat$(views_suffix_$(3)).log; exit 1; }
 
-$(VIEWS_WORK)/$(1)_$(2)_model.txt: $(VIEWS_DIR)/$(1)/$(1)_$(2).lib $(VIEWS_DIR)/$(1)/$(1).v constraints/$(1).sdc \
-        scripts/views/port_slacks.tcl scripts/views/port_budgets.sdc
-	@mkdir -p $(VIEWS_WORK)
-	SIGNOFF_MODE=func VIEWS_SIDE=model VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY="$(views_liberty_$(2))" \
-	VIEWS_SDC=constraints/$(1).sdc VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEWS_MODEL=$(VIEWS_DIR)/$(1)/$(1)_$(2).lib \
-	VIEWS_GROUPS="$(views_groups_$(1))" VIEWS_RESULT=$$@ \
-	    $(VIEWS_STA) scripts/views/port_slacks.tcl > $(VIEWS_WORK)/$(1)_$(2)_model_check.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/$(1)_$(2)_model_check.log; exit 1; }
+$(VIEWS_WORK)/$(1)_$(2)_model$(views_suffix_$(3)).txt: $(VIEWS_DIR)/$(1)/$(1)_$(2).lib $(VIEWS_DIR)/$(1)/$(1).v \
+        constraints/$(1).sdc scripts/views/port_slacks.tcl scripts/views/port_budgets.sdc
+	$(call views_model_slacks,$(1),$(2),$(VIEWS_DIR)/$(1)/$(1)_$(2).lib,$(3),$(VIEWS_WORK)/$(1)_$(2)_model$(views_suffix_$(3)).txt)
+endef
 
-views-check-model-$(1)-$(2): $(VIEWS_WORK)/$(1)_$(2)_model.txt $(VIEWS_WORK)/$(1)_$(or $(VIEWS_FLAT_CORNER),$(2))_flat.txt \
+# $(call views_check_model,LEVEL,CORNER): both conditions against flat
+# timing at the same corner, or at VIEWS_FLAT_CORNER
+define views_check_model
+views-check-model-$(1)-$(2): $(foreach condition,$(VIEWS_CONDITIONS), \
+        $(VIEWS_WORK)/$(1)_$(2)_model$(views_suffix_$(condition)).txt \
+        $(VIEWS_WORK)/$(1)_$(or $(VIEWS_FLAT_CORNER),$(2))_flat$(views_suffix_$(condition)).txt) \
         scripts/views/check_model.py
-	python3 scripts/views/check_model.py $$(word 1,$$^) $$(word 2,$$^) --label "$(1) $(2) model, $(or $(VIEWS_FLAT_CORNER),$(2)) flat" \
-	    --groups $(foreach group,$(views_groups_$(1)),'$(group)') --tolerance $(VIEWS_MODEL_TOLERANCE)
+	status=0; \
+	$(foreach condition,$(VIEWS_CONDITIONS),python3 scripts/views/check_model.py \
+	    $(VIEWS_WORK)/$(1)_$(2)_model$(views_suffix_$(condition)).txt \
+	    $(VIEWS_WORK)/$(1)_$(or $(VIEWS_FLAT_CORNER),$(2))_flat$(views_suffix_$(condition)).txt \
+	    --label "$(1) $(2) model, $(or $(VIEWS_FLAT_CORNER),$(2)) flat, $(condition)" \
+	    --groups $(foreach group,$(views_groups_$(1)),'$(group)') --tolerance $(VIEWS_MODEL_TOLERANCE) || status=1;) \
+	exit $$$$status
 endef
 
 $(foreach level,$(VIEWS_LEVELS), \
     $(eval $(call views_check_lef,$(level))) \
-    $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_port_slacks,$(level),$(corner)))))
+    $(foreach corner,$(VIEWS_CORNERS), \
+        $(eval $(call views_check_model,$(level),$(corner))) \
+        $(foreach condition,$(VIEWS_CONDITIONS) transitions,$(eval $(call views_port_slacks,$(level),$(corner),$(condition))))))
 
 # ----------------------------------------------------------------------------
 # Checks seen to fail
@@ -211,7 +254,7 @@ views-check-selftest: $(VIEWS_DIR)/guthrie_pdu/guthrie_pdu.lef $(VIEWS_WORK)/gut
 	$(MAKE) --no-print-directory views-check-model-guthrie_pdu-slow VIEWS_FLAT_CORNER=fast \
 	    > $(VIEWS_WORK)/selftest_model.txt 2>&1 || true
 	cat $(VIEWS_WORK)/selftest_model.txt
-	grep -q '^views model guthrie_pdu slow model, fast flat: FAIL' $(VIEWS_WORK)/selftest_model.txt
+	grep -q '^views model guthrie_pdu slow model, fast flat, budgets: FAIL' $(VIEWS_WORK)/selftest_model.txt
 	@echo "views selftest: both checks fail on their bad inputs"
 
 # ----------------------------------------------------------------------------

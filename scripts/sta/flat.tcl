@@ -73,7 +73,20 @@ set ::clock_tree_built [expr {[llength $untreed] == 0}]
 # The SDC goes ahead of the parasitics, because a port load set after a
 # SPEF is not timed until the SPEF is read again. With trees, the register
 # that the port budgets refer to is then picked without wire delays.
+#
+# The scenes below take the parasitics, and a port's load that the SDC set
+# is then left out of the net's load (flat timing of route10 timed the top's
+# outputs with no load). The SDC's set_load calls are recorded here and made
+# again once the scenes are defined.
+set ::flat_loads {}
+rename set_load flat_set_load
+proc set_load {args} {
+    lappend ::flat_loads $args
+    flat_set_load {*}$args
+}
 source $::env(STA_SDC)
+rename set_load {}
+rename flat_set_load set_load
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -99,6 +112,9 @@ foreach corner $corners {
         read_parasitics $corner [dict get $::env(STA_LANE_SPEF) $corner] -path [get_full_name $lane]
     }
     define_scene $corner -liberty [dict get $::env(STA_LIBERTY) $corner] -spef $corner
+}
+foreach call $::flat_loads {
+    set_load {*}$call
 }
 
 # Every driver that has a load must be annotated at every corner. Unused

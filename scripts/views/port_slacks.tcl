@@ -48,6 +48,10 @@ if {$side eq "model"} {
     read_verilog $wrapper
     link_design ${level}_wrapper
     source $here/port_budgets.sdc
+    # The model's arcs carry the level's derates, so the chip leaves them
+    # underated, as here
+    set_timing_derate -early 1.0 -cell_delay [get_cells block]
+    set_timing_derate -late  1.0 -cell_delay [get_cells block]
 } elseif {$level eq "guthrie_pdu"} {
     # Both levels' netlists and parasitics, as make sta-timing reads them
     set ::env(STA_SDC) $here/port_budgets.sdc
@@ -88,3 +92,46 @@ foreach group $::env(VIEWS_GROUPS) {
 }
 close $stream
 puts "views port slacks $level $corner $side: [file tail $::env(VIEWS_RESULT)]"
+
+# ----------------------------------------------------------------------------
+# Slack per port and edge
+# ----------------------------------------------------------------------------
+
+# For fitting the model (VIEWS_CONDITION transitions): each data port's
+# worst setup and hold slack with the port rising and falling, inf where no
+# path starts or ends there; the outputs at the constraints' load, and the
+# inputs at each of VIEWS_TRANSITIONS (ns), for the constraint tables
+proc port_slacks {stream port label} {
+    set direction [get_property $port direction]
+    set option [expr {$direction eq "input" ? "from" : "to"}]
+    set slacks {}
+    foreach bound {max min} {
+        foreach edge {rise fall} {
+            set worst inf
+            foreach end [find_timing_paths -${edge}_$option $port -path_delay $bound -group_path_count 1] {
+                set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+            }
+            lappend slacks $worst
+        }
+    }
+    puts $stream [format "%s %s %s %s %s %s %s" [get_full_name $port] $direction $label {*}$slacks]
+}
+
+if {[info exists ::env(VIEWS_ARCS)]} {
+    if {$::env(VIEWS_CONDITION) ne "transitions"} {
+        error "port_slacks: slack per port is taken without drivers, in condition transitions"
+    }
+    set stream [open $::env(VIEWS_ARCS) w]
+    foreach port [all_outputs] {
+        port_slacks $stream $port -
+    }
+    set data_inputs [all_inputs -no_clocks]
+    foreach transition $::env(VIEWS_TRANSITIONS) {
+        set_input_transition $transition $data_inputs
+        foreach port $data_inputs {
+            port_slacks $stream $port $transition
+        }
+    }
+    close $stream
+    puts "views arc slacks $level $corner $side: [file tail $::env(VIEWS_ARCS)]"
+}

@@ -1,6 +1,6 @@
 # ============================================================================
 # timing_model.tcl
-# Liberty timing model of a routed level at one corner
+# write_timing_model's timing model of a routed level at one corner
 # ============================================================================
 
 # The model serves the func mode with every lane up, and the chip times
@@ -45,8 +45,9 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model sets the derates aside, so the check arcs carry no OCV,
 # and it gives each output one clock-to-output arc from its latest path,
-# which min analysis uses too. views-check-model measures both against flat
-# timing. The model carries no source latency of its own.
+# which min analysis uses too. This model is therefore only the start:
+# fit_model.py moves its arcs to flat timing's slacks and adds the early
+# clock-to-output arcs. The model carries no source latency of its own.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $::env(VIEWS_OUT)
 
