@@ -35,7 +35,7 @@ mutants:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants ci-flow
+ci: bench mutants ci-flow views-fit-selftest
 
 clean:
 	rm -rf build/*

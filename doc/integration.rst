@@ -313,14 +313,39 @@ and 3 therefore stay timed in ``sw_off``, which errs on the safe side.
 ``shift`` is timed from the netlists, the SPEF of both levels and the block's
 ``shift`` constraints, as the project's own flat timing does (``make sta``).
 
-The model is written by OpenROAD's ``write_timing_model``, which sets the
-derates aside while it writes and gives each output one clock-to-output arc
-for both setup and hold. Its check arcs therefore carry no OCV, and an
-output's hold is taken from its latest path. The check of the model
-(``make views-check``) compares each port group's slack through the model
-with flat timing at the same corner and fails beyond 50 ps. Where it fails,
-the chip must time the block's boundary flat, from the netlist, SPEF and
-mode SDC views.
+The model starts from OpenROAD's ``write_timing_model``, which sets the
+derates aside in its check arcs, gives each input scalar constraints and
+gives each output one clock-to-output arc, from its latest path, for both
+setup and hold. ``scripts/views/fit_model.py`` then fits it to flat timing
+of both levels' netlists and extracted parasitics at the same corner, with
+the block's 5% derates and no clock uncertainty:
+
+* Each input's setup and hold constraints become tables over the input's
+  transition (0.02, 0.1, 0.3, 0.6 and 1.0 ns), each point moved so that the
+  model gives flat timing's slack for that port and edge at that transition.
+* Each output's clock-to-output arc is moved to flat timing's latest
+  arrival at the constraints' 20 fF load, and a second arc gives its
+  earliest arrival for hold. The load tables keep ``write_timing_model``'s
+  shape and output transitions.
+* OpenSTA keeps one arc per pin pair and condition, and drops an
+  unconditional arc where a conditional one applies. The late arc
+  therefore holds ``when : "!scan_en"`` and the early arc ``when :
+  "!test_mode"``. Both hold in ``func`` and ``sw_off``, where the two pins
+  are 0, and in a tool that leaves the pins unknown; in ``shift`` neither
+  holds, and ``shift`` is timed flat as above.
+
+The model carries the block's own derates, so the chip times it with its
+derates set to 1.0 on the block's instance: for an instance named
+``u_pdu``, ``set_timing_derate -early 1.0 -cell_delay [get_cells u_pdu]``
+and the same with ``-late``. The chip's clock uncertainty applies as usual.
+
+The check of the model (``make views-check``) times each port group through
+the model and flat, at each corner, under the same constraints: once with
+the constraints' ``sg13g2_buf_4`` drivers and 20 fF loads, and once with
+``sg13g2_buf_1`` drivers on every data input and 0.1 pF on every output.
+The fit uses neither condition. The check fails beyond 50 ps, and it fails
+when the slow model is compared with the fast corner's flat timing
+(``make views-check-selftest``).
 
 8 Resets
 ========

@@ -257,11 +257,37 @@ views-check-selftest: $(VIEWS_DIR)/guthrie_pdu/guthrie_pdu.lef $(VIEWS_WORK)/gut
 	grep -q '^views model guthrie_pdu slow model, fast flat, budgets: FAIL' $(VIEWS_WORK)/selftest_model.txt
 	@echo "views selftest: both checks fail on their bad inputs"
 
+# The fit on a cut-down model (tests/cases/fit_model, values worked by hand
+# in the comments below), and on flat slacks where one input has no path at
+# one transition, which must fail and write nothing. No tool but Python.
+VIEWS_FIT_CASES := tests/cases/fit_model
+VIEWS_FIT_OUT   := build/views-fit-selftest
+
+views-fit-selftest: scripts/views/fit_model.py
+	rm -rf $(VIEWS_FIT_OUT) && mkdir -p $(VIEWS_FIT_OUT)
+	python3 scripts/views/fit_model.py $(VIEWS_FIT_CASES)/written.lib $(VIEWS_FIT_CASES)/model.txt \
+	    $(VIEWS_FIT_CASES)/flat.txt $(VIEWS_FIT_OUT)/fitted.lib --label selftest
+	# din setup rise: 1.0 + (3.0 - 2.9) at 0.1 ns, 1.0 + (3.0 - 2.7) at 0.5 ns
+	grep -q 'values("1.10000, 1.30000")' $(VIEWS_FIT_OUT)/fitted.lib
+	# din hold fall: 0.2 + (-0.6 + 0.55) and 0.2 + (-0.6 + 0.5)
+	grep -q 'values("0.15000, 0.10000")' $(VIEWS_FIT_OUT)/fitted.lib
+	# dout late rise: 3.0 + (1.0 - 0.9); early rise: 3.0 + (1.0 - 2.0), when test_mode is low
+	grep -q 'values("3.10000,3.60000")' $(VIEWS_FIT_OUT)/fitted.lib
+	grep -A3 'when : "!test_mode"' $(VIEWS_FIT_OUT)/fitted.lib | grep -q 'values("2.00000,2.50000")'
+	[ "$$(grep -c 'timing_type : rising_edge' $(VIEWS_FIT_OUT)/fitted.lib)" = 2 ]
+	! python3 scripts/views/fit_model.py $(VIEWS_FIT_CASES)/written.lib $(VIEWS_FIT_CASES)/model.txt \
+	    $(VIEWS_FIT_CASES)/flat_one_side.txt $(VIEWS_FIT_OUT)/bad.lib --label selftest \
+	    > $(VIEWS_FIT_OUT)/bad.txt
+	cat $(VIEWS_FIT_OUT)/bad.txt
+	grep -q 'din 0.5 max rise: a path on the model side only' $(VIEWS_FIT_OUT)/bad.txt
+	[ ! -e $(VIEWS_FIT_OUT)/bad.lib ]
+	@echo "views fit selftest: fitted values as worked by hand, and the one-sided path fails"
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: views views-check views-check-lef views-check-model views-check-selftest
+.PHONY: views views-check views-check-lef views-check-model views-check-selftest views-fit-selftest
 .PHONY: $(foreach level,$(VIEWS_LEVELS),views-check-lef-$(level) \
             $(foreach corner,$(VIEWS_CORNERS),views-check-model-$(level)-$(corner)))
 

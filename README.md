@@ -177,8 +177,9 @@ make ci
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks on both levels, then the lane through placement and its views, the top level through
 global placement with its constraint, endpoint, macro and supply checks, the
-floorplan and scan check, and the early sign-off run of each level. Other
-targets:
+floorplan and scan check, the early sign-off run of each level, the ECO's
+close-cut search on drawn cases and the timing model fit on a cut-down
+model. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -191,6 +192,8 @@ targets:
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each with `--record`, then with the release bars, the views and their checks, and `sim` and `sta` on the final netlists (hours; `make -j 2 signoff` runs the lane's sign-off beside the top's flow) |
 | `make views` | Hand-off views of both levels under `build/views/` |
 | `make views-check` | The LEF against the routed DEF and the timing models against flat timing |
+| `make views-check-selftest` | Both view checks on bad inputs (a moved pin, the slow model against fast flat timing), which must fail |
+| `make views-fit-selftest` | The timing model fit on `tests/cases/fit_model`, with values worked by hand, and a one-sided path, which must fail |
 | `make sim` | Gate-level scan shift, four-state reset and domain-off simulations (Icarus) |
 | `make sta` | Flat timing, utilization, clock skew and insertion delay, and IR drop summed over both levels |
 | `make ir-maps` | Drop maps of the three rails in `runs/` from both levels' sign-off runs |
