@@ -103,12 +103,18 @@ views_model_slacks = \
 	mkdir -p $(VIEWS_WORK); \
 	SIGNOFF_MODE=func VIEWS_SIDE=model VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY="$(views_liberty_$(2))" \
 	VIEWS_SDC=constraints/$(1).sdc VIEWS_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v VIEWS_MODEL=$(3) VIEWS_CONDITION=$(4) \
-	VIEWS_GROUPS="$(views_groups_$(1))" VIEWS_RESULT=$(5) $(if $(6),VIEWS_ARCS=$(6) VIEWS_TRANSITIONS="$(VIEWS_TRANSITIONS)") \
+	VIEWS_GROUPS="$(views_groups_$(1))" VIEWS_RESULT=$(5) $(if $(6),VIEWS_ARCS=$(6) $(views_transitions)) \
 	    $(VIEWS_STA) scripts/views/port_slacks.tcl > $(basename $(5))_check.log 2>&1 \
 	    || { tail -20 $(basename $(5))_check.log; exit 1; }
 
-# Input transitions (ns) of the fitted model's constraint tables
-VIEWS_TRANSITIONS := 0.02 0.1 0.3 0.6 1.0
+# Input transitions (ns) of the fitted model's tables: the data inputs' at
+# the first clock transition, and the clock ports' at the reference input
+# transition (the fit takes the two as independent)
+VIEWS_TRANSITIONS          := 0.02 0.1 0.3 0.6 1.0
+VIEWS_CLOCK_TRANSITIONS    := 0.02 0.15 0.4
+VIEWS_TRANSITION_REFERENCE := 0.1
+views_transitions = VIEWS_TRANSITIONS="$(VIEWS_TRANSITIONS)" VIEWS_CLOCK_TRANSITIONS="$(VIEWS_CLOCK_TRANSITIONS)" \
+                    VIEWS_TRANSITION_REFERENCE=$(VIEWS_TRANSITION_REFERENCE)
 
 # $(call views_model,LEVEL,CORNER): Liberty model in func, one corner a
 # session: write_timing_model's model, its slack per port and edge without
@@ -198,7 +204,7 @@ $(VIEWS_WORK)/$(1)_$(2)_flat$(views_suffix_$(3)).txt $(if $(filter transitions,$
 	SIGNOFF_MODE=func VIEWS_SIDE=flat VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_LIBERTY="$(views_liberty_$(2))" \
 	VIEWS_SDC=constraints/$(1).sdc VIEWS_NETLIST=$(views_netlist_$(1)) VIEWS_SPEF=$(views_parasitics_$(1))/$(2).spef \
 	VIEWS_CONDITION=$(3) VIEWS_GROUPS="$(views_groups_$(1))" VIEWS_RESULT=$(VIEWS_WORK)/$(1)_$(2)_flat$(views_suffix_$(3)).txt \
-	$(if $(filter transitions,$(3)),VIEWS_ARCS=$(VIEWS_WORK)/$(1)_$(2)_flat_arcs.txt VIEWS_TRANSITIONS="$(VIEWS_TRANSITIONS)") \
+	$(if $(filter transitions,$(3)),VIEWS_ARCS=$(VIEWS_WORK)/$(1)_$(2)_flat_arcs.txt $(views_transitions)) \
 	STA_LIBERTY="$(2) {$(views_liberty_$(2))}" STA_LANE_NETLIST=$(VIEWS_LANE_NETLIST) STA_TOP_NETLIST=$(VIEWS_TOP_NETLIST) \
 	STA_LANE_SPEF="$(2) $(VIEWS_LANE_PARASITICS)/$(2).spef" STA_TOP_SPEF="$(2) $(VIEWS_TOP_PARASITICS)/$(2).spef" \
 	    $(VIEWS_STA) scripts/views/port_slacks.tcl > $(VIEWS_WORK)/$(1)_$(2)_flat$(views_suffix_$(3)).log 2>&1 \
@@ -267,19 +273,24 @@ views-fit-selftest: scripts/views/fit_model.py
 	rm -rf $(VIEWS_FIT_OUT) && mkdir -p $(VIEWS_FIT_OUT)
 	python3 scripts/views/fit_model.py $(VIEWS_FIT_CASES)/written.lib $(VIEWS_FIT_CASES)/model.txt \
 	    $(VIEWS_FIT_CASES)/flat.txt $(VIEWS_FIT_OUT)/fitted.lib --label selftest
-	# din setup rise: 1.0 + (3.0 - 2.9) at 0.1 ns, 1.0 + (3.0 - 2.7) at 0.5 ns
-	grep -q 'values("1.10000, 1.30000")' $(VIEWS_FIT_OUT)/fitted.lib
-	# din hold fall: 0.2 + (-0.6 + 0.55) and 0.2 + (-0.6 + 0.5)
-	grep -q 'values("0.15000, 0.10000")' $(VIEWS_FIT_OUT)/fitted.lib
-	# dout late rise: 3.0 + (1.0 - 0.9); early rise: 3.0 + (1.0 - 2.0), when test_mode is low
-	grep -q 'values("3.10000,3.60000")' $(VIEWS_FIT_OUT)/fitted.lib
-	grep -A3 'when : "!test_mode"' $(VIEWS_FIT_OUT)/fitted.lib | grep -q 'values("2.00000,2.50000")'
+	# din setup rise, rows by data transition (0.1, 0.5 ns), columns by clock
+	# transition (0.02, 0.4 ns): 1.0 + (3.0 - 2.9) and 1.0 + (3.0 - 2.7) at
+	# 0.02 ns, and each moved by (3.0 - 3.0) - (3.0 - 2.9) at 0.4 ns
+	grep -A1 'values("1.10000, 1.00000",' $(VIEWS_FIT_OUT)/fitted.lib | grep -q '"1.30000, 1.20000");'
+	# din hold fall: 0.2 + (-0.6 + 0.55) and 0.2 + (-0.6 + 0.5), each moved
+	# by (-0.6 + 0.65) - (-0.6 + 0.55)
+	grep -A1 'values("0.15000, 0.25000",' $(VIEWS_FIT_OUT)/fitted.lib | grep -q '"0.10000, 0.20000");'
+	# dout late rise, rows by clock transition: 3.0 + (1.0 - 0.9), 3.0 + (1.0 - 0.8)
+	grep -A1 'values("3.10000, 3.60000",' $(VIEWS_FIT_OUT)/fitted.lib | grep -q '"3.20000, 3.70000");'
+	# dout early rise, when test_mode is low: 3.0 + (1.0 - 2.0), 3.0 + (1.1 - 2.0)
+	grep -A5 'when : "!test_mode"' $(VIEWS_FIT_OUT)/fitted.lib | grep -A1 'values("2.00000, 2.50000",' \
+	    | grep -q '"2.10000, 2.60000");'
 	[ "$$(grep -c 'timing_type : rising_edge' $(VIEWS_FIT_OUT)/fitted.lib)" = 2 ]
 	! python3 scripts/views/fit_model.py $(VIEWS_FIT_CASES)/written.lib $(VIEWS_FIT_CASES)/model.txt \
 	    $(VIEWS_FIT_CASES)/flat_one_side.txt $(VIEWS_FIT_OUT)/bad.lib --label selftest \
 	    > $(VIEWS_FIT_OUT)/bad.txt
 	cat $(VIEWS_FIT_OUT)/bad.txt
-	grep -q 'din 0.5 max rise: a path on the model side only' $(VIEWS_FIT_OUT)/bad.txt
+	grep -q 'din 0.5:0.02 max rise: a path on the model side only' $(VIEWS_FIT_OUT)/bad.txt
 	[ ! -e $(VIEWS_FIT_OUT)/bad.lib ]
 	@echo "views fit selftest: fitted values as worked by hand, and the one-sided path fails"
 

@@ -6,22 +6,29 @@
 
 # write_timing_model leaves the derates out of its check arcs, gives each
 # input scalar constraints and each output one clock-to-output arc, from its
-# latest path, which min analysis uses too. This script takes that model and
-# both sides' slack per port and edge without drivers (the model
-# instantiated with its derates set to 1.0; flat timing on both levels'
-# netlists and extracted parasitics): each input at every transition of the
-# flat slacks, each output at the constraints' load. It writes the model
-# that gives flat timing's slack there:
-#   - each setup and hold constraint becomes a table over the input's
-#     transition, each point the written value moved by the model's slack
-#     less flat timing's at that transition, for that port and edge;
-#   - each clock-to-output arc moves the same way for setup, and a second
-#     arc, moved by the hold slacks, is added for min analysis. The timer
-#     keeps one arc per pin pair, role and condition, and drops an
-#     unconditional arc where a conditional one applies, so the late arc
-#     holds when scan_en is low and the early arc when test_mode is low.
-#     Both hold in func and sw_off, and with the pins unknown; in shift
-#     neither does, and shift is timed from the netlist;
+# latest path, which min analysis uses too, and none of its arcs depends on
+# the clock's transition at the block's pin. This script takes that model
+# and both sides' slack per port and edge with no driver on any input (the
+# model instantiated with its derates set to 1.0; flat timing on both
+# levels' netlists and extracted parasitics), each row labelled with the
+# input's transition (- for an output) and the clock ports' transition:
+# every input at every data transition and the first clock transition, and
+# at a reference data transition and every clock transition; every output
+# at the constraints' load and every clock transition. It writes the model
+# that gives flat timing's slack at those points:
+#   - each setup and hold constraint becomes a table over the input's and
+#     the clock's transition. Each point is the written value moved by the
+#     model's slack less flat timing's at that data transition (first clock
+#     transition), plus the change of that difference from the first clock
+#     transition at the reference data transition;
+#   - each clock-to-output arc becomes a table over the clock's transition
+#     and the load, each row the written load table moved in the same way
+#     for setup, and a second arc, moved by the hold slacks, is added for
+#     min analysis. The timer keeps one arc per pin pair, role and
+#     condition, and drops an unconditional arc where a conditional one
+#     applies, so the late arc holds when scan_en is low and the early arc
+#     when test_mode is low. Both hold in func and sw_off, and with the pins
+#     unknown; in shift neither does, and shift is timed from the netlist;
 #   - output transitions and the load tables' shape stay as written.
 # The model check then times it with the constraints' drivers and loads,
 # which the fit did not use. An arc with a path on one side only, a port
@@ -34,59 +41,58 @@ import re
 import sys
 
 FITTED = {"setup_rising": "max", "hold_rising": "min", "rising_edge": "max"}
-# Constraint tables over the input's transition
-TEMPLATE = "views_transition"
-
-# Pin low for the late and the early clock-to-output arc
-ARC_PINS = {"max": "scan_en", "min": "test_mode"}
 VALUE_GROUPS = {"rise_constraint": "rise", "fall_constraint": "fall",
                 "cell_rise": "rise", "cell_fall": "fall"}
 
+# Templates of the fitted tables
+CONSTRAINT_TEMPLATE = "views_constraint"
+OUTPUT_TEMPLATE = "views_clock_load"
 
-def read_slacks(path):
-    """Port -> (direction, {label: {(bound, edge): slack}}), where the label
-    is an input's transition or '-' for an output"""
-    rows = {}
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            words = line.split()
-            if len(words) != 7 or words[1] not in ("input", "output") \
-                    or (words[1] == "output") != (words[2] == "-"):
-                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
-            values = [float(word) for word in words[3:]]
-            keys = [("max", "rise"), ("max", "fall"), ("min", "rise"), ("min", "fall")]
-            rows.setdefault(words[0], (words[1], {}))[1][words[2]] = dict(zip(keys, values))
-    return rows
-
+# Pin low for the late and the early clock-to-output arc
+ARC_PINS = {"max": "scan_en", "min": "test_mode"}
 
 NUMBER = r"[-+]?\d+\.?\d*(?:[eE][-+]?\d+)?"
 
 
-def shift_values(text, offset):
-    """Every number inside values(...) moved by offset"""
-    def shift_list(match):
-        numbers = re.sub(NUMBER, lambda number: f"{float(number.group(0)) + offset:.5f}", match.group(1))
-        return f"values({numbers})"
-    shifted, count = re.subn(r"values\((.*?)\)", shift_list, text, flags=re.S)
-    if count != 1:
-        raise ValueError(f"{count} values statements in one table")
-    return shifted
+def read_slacks(path):
+    """Port -> (direction, {(data transition or '-', clock transition):
+    {(bound, edge): slack}})"""
+    rows = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            label = words[2].split(":") if len(words) == 7 else []
+            if len(words) != 7 or words[1] not in ("input", "output") or len(label) != 2 \
+                    or (words[1] == "output") != (label[0] == "-"):
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            values = [float(word) for word in words[3:]]
+            keys = [("max", "rise"), ("max", "fall"), ("min", "rise"), ("min", "fall")]
+            rows.setdefault(words[0], (words[1], {}))[1][tuple(label)] = dict(zip(keys, values))
+    return rows
 
 
-def transition_table(text, offsets):
-    """A scalar constraint as a table over the input's transition, its value
-    moved by each transition's offset"""
-    opening = re.match(r"(\s*)(\w+)\(scalar\)\s*\{", text)
-    values = re.findall(r'values\(\s*"(' + NUMBER + r')"\s*\)', text)
-    if not opening or len(values) != 1:
-        raise ValueError(f"constraint is not a scalar: '{text.strip()[:60]}'")
+def table_values(text):
+    """The numbers of a table's index_1 and values statements"""
+    index = re.search(r'index_1\(\s*"([^"]*)"\s*\)', text)
+    values = re.search(r"values\((.*?)\)", text, flags=re.S)
+    if not values:
+        raise ValueError(f"table without values: '{text.strip()[:60]}'")
+    numbers = [float(number) for number in re.findall(NUMBER, values.group(1))]
+    return ([float(number) for number in re.findall(NUMBER, index.group(1))] if index else None), numbers
+
+
+def format_table(text, template, index_1, index_2, rows):
+    """A table group named as in text, on the template, with one values row
+    per index_1 point"""
+    opening = re.match(r"(\s*)(\w+)\(", text)
     indent, name = opening.groups()
     indent = indent.lstrip("\n")
-    value = float(values[0])
-    index = ", ".join(f"{transition:.5f}" for transition, _ in offsets)
-    moved = ", ".join(f"{value + offset:.5f}" for _, offset in offsets)
-    return (f'{indent}{name}({TEMPLATE}) {{\n{indent}  index_1("{index}");\n'
-            f'{indent}  values("{moved}");\n{indent}}}\n')
+    numbers = lambda values: ", ".join(f"{value:.5f}" for value in values)
+    body = f",\\\n{indent}         ".join(f'"{numbers(row)}"' for row in rows)
+    return (f"{indent}{name}({template}) {{\n"
+            f'{indent}  index_1("{numbers(index_1)}");\n'
+            f'{indent}  index_2("{numbers(index_2)}");\n'
+            f"{indent}  values({body});\n{indent}}}\n")
 
 
 def conditional(lines, pin):
@@ -112,30 +118,66 @@ class Fit:
     def __init__(self, model, flat):
         self.model = model
         self.flat = flat
-        self.transitions = sorted({label for _, labels in flat.values() for label in labels if label != "-"},
-                                  key=float)
+        labels = {label for _, rows in flat.values() for label in rows}
+        self.clocks = sorted({clock for _, clock in labels}, key=float)
+        data = [(data, clock) for data, clock in labels if data != "-"]
+        self.transitions = sorted({data for data, clock in data if clock == self.clocks[0]}, key=float)
+        references = {data for data, clock in data if clock != self.clocks[0]}
+        self.reference = references.pop() if len(references) == 1 else None
         self.faults = []
         self.offsets = []
         self.arcs = {}
 
-    def offset(self, pin, label, bound, edge, for_min_arc=False):
+    def offset(self, pin, label, bound, edge, for_min_arc):
+        """The model's slack less flat timing's (the reverse for the early
+        clock-to-output arc), None where neither side has a path"""
         for side, rows in (("model", self.model), ("flat", self.flat)):
             if label not in rows.get(pin, (None, {}))[1]:
-                self.faults.append(f"{pin} {label}: no slack on the {side} side")
+                self.faults.append(f"{pin} {':'.join(label)}: no slack on the {side} side")
                 return None
         ours = self.model[pin][1][label][(bound, edge)]
         theirs = self.flat[pin][1][label][(bound, edge)]
         if math.isinf(ours) and math.isinf(theirs):
             return None
         if math.isinf(ours) or math.isinf(theirs):
-            self.faults.append(f"{pin} {label} {bound} {edge}: a path on the "
+            self.faults.append(f"{pin} {':'.join(label)} {bound} {edge}: a path on the "
                                f"{'flat' if math.isinf(ours) else 'model'} side only")
             return None
-        # Setup and hold constraints and the setup arc move by the model's
-        # slack less flat timing's; the min arc by the reverse
         value = theirs - ours if for_min_arc else ours - theirs
-        self.offsets.append((abs(value), f"{pin} {bound} {edge}" + ("" if label == "-" else f" at {label}"), value))
+        self.offsets.append((abs(value), f"{pin} {bound} {edge} at {':'.join(label)}", value))
         return value
+
+    def offsets_for(self, pin, labels, bound, edge, for_min_arc=False):
+        """Offsets at every label, or None where no label has a path"""
+        values = [self.offset(pin, label, bound, edge, for_min_arc) for label in labels]
+        if all(value is None for value in values):
+            return None
+        if any(value is None for value in values):
+            self.faults.append(f"{pin} {bound} {edge}: paths at some transitions only")
+            return None
+        return values
+
+    def constraint(self, pin, table, bound, edge):
+        index, values = table_values(table)
+        if index is not None or len(values) != 1:
+            raise ValueError(f"{pin}: constraint is not a scalar")
+        base = self.offsets_for(pin, [(data, self.clocks[0]) for data in self.transitions], bound, edge)
+        clock = self.offsets_for(pin, [(self.reference, clock) for clock in self.clocks], bound, edge)
+        if base is None or clock is None:
+            return table
+        rows = [[values[0] + data + change - clock[0] for change in clock] for data in base]
+        return format_table(table, CONSTRAINT_TEMPLATE, [float(data) for data in self.transitions],
+                            [float(clock) for clock in self.clocks], rows)
+
+    def clock_to_output(self, pin, table, bound, edge, for_min_arc):
+        index, values = table_values(table)
+        if index is None or len(index) != len(values):
+            raise ValueError(f"{pin}: clock-to-output arc is not a table over the load")
+        clock = self.offsets_for(pin, [("-", clock) for clock in self.clocks], bound, edge, for_min_arc)
+        if clock is None:
+            return table
+        rows = [[value + change for value in values] for change in clock]
+        return format_table(table, OUTPUT_TEMPLATE, [float(clock) for clock in self.clocks], index, rows)
 
     def timing_group(self, pin, lines):
         text = "".join(lines)
@@ -150,40 +192,44 @@ class Fit:
         self.arcs.setdefault(pin, set()).add(related.group(1) if related else "")
         if len(self.arcs[pin]) > 1:
             self.faults.append(f"{pin}: arcs to {' and '.join(sorted(self.arcs[pin]))}")
-        fitted = self.shift(pin, lines, FITTED[kind], False)
+        fitted = self.tables(pin, lines, FITTED[kind], False)
         if kind != "rising_edge":
             return fitted
-        early = self.shift(pin, lines, "min", True)
+        early = self.tables(pin, lines, "min", True)
         return conditional(fitted, ARC_PINS["max"]) + conditional(early, ARC_PINS["min"])
 
-    def shift(self, pin, lines, bound, for_min_arc):
-        result = []
+    def tables(self, pin, lines, bound, for_min_arc):
+        result = [lines[0]]
         index = 1
-        result.append(lines[0])
         while index < len(lines):
             opening = re.match(r"\s*(\w+)\s*\(([^)]*)\)\s*\{", lines[index])
             if opening and opening.group(1) in VALUE_GROUPS:
                 end = split_groups(lines, index)
                 table = "".join(lines[index:end])
                 edge = VALUE_GROUPS[opening.group(1)]
-                if self.model.get(pin, ("output",))[0] == "output":
-                    value = self.offset(pin, "-", bound, edge, for_min_arc)
-                    result.append(table if value is None else shift_values(table, value))
+                if opening.group(1).startswith("cell_"):
+                    result.append(self.clock_to_output(pin, table, bound, edge, for_min_arc))
                 else:
-                    offsets = [(float(label), self.offset(pin, label, bound, edge))
-                               for label in self.transitions]
-                    if all(value is None for _, value in offsets):
-                        result.append(table)
-                    elif any(value is None for _, value in offsets):
-                        self.faults.append(f"{pin} {bound} {edge}: paths at some transitions only")
-                        result.append(table)
-                    else:
-                        result.append(transition_table(table, offsets))
+                    result.append(self.constraint(pin, table, bound, edge))
                 index = end
             else:
                 result.append(lines[index])
                 index += 1
         return result
+
+
+def templates(fit):
+    numbers = lambda values: ", ".join(f"{float(value):.5f}" for value in values)
+    return (f"  lu_table_template({CONSTRAINT_TEMPLATE}) {{\n"
+            f"    variable_1 : constrained_pin_transition;\n"
+            f"    variable_2 : related_pin_transition;\n"
+            f'    index_1("{numbers(fit.transitions)}");\n'
+            f'    index_2("{numbers(fit.clocks)}");\n  }}\n'
+            f"  lu_table_template({OUTPUT_TEMPLATE}) {{\n"
+            f"    variable_1 : input_net_transition;\n"
+            f"    variable_2 : total_output_net_capacitance;\n"
+            f'    index_1("{numbers(fit.clocks)}");\n'
+            f'    index_2("0.00100, 0.10000");\n  }}\n')
 
 
 def main():
@@ -203,6 +249,10 @@ def main():
     except (OSError, ValueError) as error:
         print(f"views fit {label}: FAIL, {error}")
         return 1
+    if len(fit.transitions) < 2 or len(fit.clocks) < 2 or fit.reference not in fit.transitions:
+        print(f"views fit {label}: FAIL, the flat slacks hold {len(fit.transitions)} data transitions, "
+              f"{len(fit.clocks)} clock transitions and reference {fit.reference}")
+        return 1
 
     output = []
     pin = None
@@ -219,12 +269,11 @@ def main():
                 index = end
                 continue
             if re.match(r"\s*cell\s*\(", line):
-                index_1 = ", ".join(f"{float(label):.5f}" for label in fit.transitions)
-                output.append(f"  lu_table_template({TEMPLATE}) {{\n    variable_1 : constrained_pin_transition;\n"
-                              f'    index_1("{index_1}");\n  }}\n')
+                output.append(templates(fit))
             if re.match(r'\s*comment\s*:\s*"";', line):
                 line = line.replace('""', '"write_timing_model arcs fitted to flat timing by fit_model.py, '
-                                          'derates included, clock-to-output arcs late when scan_en and early when test_mode is low"')
+                                          'derates included, clock-to-output arcs late when scan_en and '
+                                          'early when test_mode is low"')
             output.append(line)
             index += 1
     except ValueError as error:
@@ -236,8 +285,6 @@ def main():
             fit.faults.append(f"no pin {condition} for the clock-to-output arcs' conditions")
 
     # Every port with a path in flat timing has an arc
-    if len(fit.transitions) < 2:
-        fit.faults.append(f"{len(fit.transitions)} input transitions in the flat slacks")
     for pin, (direction, labels) in sorted(fit.flat.items()):
         if pin not in fit.arcs and any(math.isfinite(value) for slacks in labels.values()
                                        for value in slacks.values()):
@@ -250,7 +297,7 @@ def main():
         stream.writelines(output)
     fit.offsets.sort(reverse=True)
     worst = ", ".join(f"{name} {value:+.3f}" for _, name, value in fit.offsets[:5])
-    print(f"views fit {label}: {len(fit.offsets)} tables moved on {len(fit.arcs)} pins, largest: {worst}")
+    print(f"views fit {label}: {len(fit.offsets)} offsets on {len(fit.arcs)} pins, largest: {worst}")
     return 0
 
 

@@ -16,35 +16,17 @@ if {$condition ni {budgets loaded transitions}} {
     error "port_budgets: unknown condition $condition"
 }
 
-# The model is fitted with no driver on the data inputs, which are then
-# given their transitions one by one. The clock ports keep theirs, which
-# the clock's arrival at every register holds.
-set ::views_drivers {}
+# The model is fitted with no driver on any input, as it is written: the
+# chip drives the block's ports with its own cells. The inputs, the clock
+# ports among them, are then given their transitions one by one.
 if {$condition eq "transitions"} {
     rename set_driving_cell views_set_driving_cell
-    proc set_driving_cell {args} {
-        lappend ::views_drivers $args
-    }
+    proc set_driving_cell {args} {}
 }
 source $::env(VIEWS_SDC)
 if {$condition eq "transitions"} {
     rename set_driving_cell {}
     rename views_set_driving_cell set_driving_cell
-    set data_ports {}
-    foreach port [all_inputs -no_clocks] {
-        dict set data_ports [get_full_name $port] 1
-    }
-    foreach call $::views_drivers {
-        set driven {}
-        foreach port [lindex $call end] {
-            if {![dict exists $data_ports [get_full_name $port]]} {
-                lappend driven $port
-            }
-        }
-        if {[llength $driven] > 0} {
-            set_driving_cell {*}[lrange $call 0 end-1] $driven
-        }
-    }
 }
 set_propagated_clock [all_clocks]
 

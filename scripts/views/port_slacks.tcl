@@ -99,8 +99,11 @@ puts "views port slacks $level $corner $side: [file tail $::env(VIEWS_RESULT)]"
 
 # For fitting the model (VIEWS_CONDITION transitions): each data port's
 # worst setup and hold slack with the port rising and falling, inf where no
-# path starts or ends there; the outputs at the constraints' load, and the
-# inputs at each of VIEWS_TRANSITIONS (ns), for the constraint tables
+# path starts or ends there. Each row is labelled with the input's
+# transition (- for an output) and the clock ports' transition. At the
+# first of VIEWS_CLOCK_TRANSITIONS (ns) the inputs are timed at each of
+# VIEWS_TRANSITIONS (ns); at the others, at VIEWS_TRANSITION_REFERENCE only.
+# The outputs are timed at the constraints' load at every clock transition.
 proc port_slacks {stream port label} {
     set direction [get_property $port direction]
     set option [expr {$direction eq "input" ? "from" : "to"}]
@@ -121,16 +124,34 @@ if {[info exists ::env(VIEWS_ARCS)]} {
     if {$::env(VIEWS_CONDITION) ne "transitions"} {
         error "port_slacks: slack per port is taken without drivers, in condition transitions"
     }
-    set stream [open $::env(VIEWS_ARCS) w]
-    foreach port [all_outputs] {
-        port_slacks $stream $port -
-    }
     set data_inputs [all_inputs -no_clocks]
-    foreach transition $::env(VIEWS_TRANSITIONS) {
-        set_input_transition $transition $data_inputs
-        foreach port $data_inputs {
-            port_slacks $stream $port $transition
+    set clock_inputs {}
+    foreach port [all_inputs] {
+        if {[lsearch -exact $data_inputs $port] < 0} {
+            lappend clock_inputs $port
         }
+    }
+    if {[llength $clock_inputs] == 0} {
+        error "port_slacks: no clock port"
+    }
+    set reference $::env(VIEWS_TRANSITION_REFERENCE)
+    if {$reference ni $::env(VIEWS_TRANSITIONS)} {
+        error "port_slacks: reference transition $reference is not one of VIEWS_TRANSITIONS"
+    }
+    set stream [open $::env(VIEWS_ARCS) w]
+    set first 1
+    foreach clock_transition $::env(VIEWS_CLOCK_TRANSITIONS) {
+        set_input_transition $clock_transition $clock_inputs
+        foreach port [all_outputs] {
+            port_slacks $stream $port -:$clock_transition
+        }
+        foreach transition [expr {$first ? $::env(VIEWS_TRANSITIONS) : $reference}] {
+            set_input_transition $transition $data_inputs
+            foreach port $data_inputs {
+                port_slacks $stream $port $transition:$clock_transition
+            }
+        }
+        set first 0
     }
     close $stream
     puts "views arc slacks $level $corner $side: [file tail $::env(VIEWS_ARCS)]"
