@@ -314,19 +314,24 @@ and 3 therefore stay timed in ``sw_off``, which errs on the safe side.
 ``shift`` constraints, as the project's own flat timing does (``make sta``).
 
 The model starts from OpenROAD's ``write_timing_model``, which sets the
-derates aside in its check arcs, gives each input scalar constraints and
-gives each output one clock-to-output arc, from its latest path, for both
-setup and hold. ``scripts/views/fit_model.py`` then fits it to flat timing
-of both levels' netlists and extracted parasitics at the same corner, with
-the block's 5% derates and no clock uncertainty:
+derates aside in its check arcs, gives each input scalar constraints, gives
+each output one clock-to-output arc, from its latest path, for both setup
+and hold, and makes no arc depend on the clock's transition at the block's
+pin. ``scripts/views/fit_model.py`` then fits it to flat timing of both
+levels' netlists and extracted parasitics at the same corner, with the
+block's 5% derates, no clock uncertainty and no driver on any port:
 
 * Each input's setup and hold constraints become tables over the input's
-  transition (0.02, 0.1, 0.3, 0.6 and 1.0 ns), each point moved so that the
-  model gives flat timing's slack for that port and edge at that transition.
-* Each output's clock-to-output arc is moved to flat timing's latest
-  arrival at the constraints' 20 fF load, and a second arc gives its
-  earliest arrival for hold. The load tables keep ``write_timing_model``'s
-  shape and output transitions.
+  transition (0.02, 0.1, 0.3, 0.6 and 1.0 ns) and the clock's transition at
+  the clock pin (0.02, 0.15 and 0.4 ns). Each point is moved so that the
+  model gives flat timing's slack for that port and edge; the clock axis is
+  fitted at an input transition of 0.1 ns and taken as independent of the
+  input's.
+* Each output's clock-to-output arc becomes a table over the clock's
+  transition and the load, moved to flat timing's latest arrival at the
+  constraints' 20 fF load, and a second arc gives its earliest arrival for
+  hold. The load axis keeps ``write_timing_model``'s shape, and the output
+  transitions are as written.
 * OpenSTA keeps one arc per pin pair and condition, and drops an
   unconditional arc where a conditional one applies. The late arc
   therefore holds ``when : "!scan_en"`` and the early arc ``when :
@@ -334,8 +339,9 @@ the block's 5% derates and no clock uncertainty:
   are 0, and in a tool that leaves the pins unknown; in ``shift`` neither
   holds, and ``shift`` is timed flat as above.
 
-The model carries the block's own derates, so the chip times it with its
-derates set to 1.0 on the block's instance: for an instance named
+The model carries the block's own derates and no driver, so the chip
+drives its pins with its own cells and times it with its derates set to
+1.0 on the block's instance: for an instance named
 ``u_pdu``, ``set_timing_derate -early 1.0 -cell_delay [get_cells u_pdu]``
 and the same with ``-late``. The chip's clock uncertainty applies as usual.
 
