@@ -13,18 +13,18 @@ four times), the command sequencer, the task unit and 12 SRAMs. Lanes 2 and
 Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
-Every figure in these notes comes from route9, the run of release 1.0:
-``make -j 2 signoff`` at commit 815042c from a clean clone, which rebuilt
-both levels to GDS and ran the sign-off command and the project's checks on
-them, unless a table or figure names another source. Route10 (commit
-d564b92) redid route9's ECO and every later stage with a changed ECO and
-gives SIGNOFF PASS on both levels; the block summary, the layout picture,
-the IR results of section 12 and section 14 give its figures, and the
-other tables stay on route9, whose pins, taps, chains
-and grid route10 keeps. The timing model check still fails (section 14).
-The main figures are the following.
+The block is signed off at release 1.1 (route11): ``make -j 2 signoff`` at
+commit c4a11da from a clean clone rebuilt both levels to GDS, and the
+sign-off command gave SIGNOFF PASS on both, with every check of the project
+passing. The block summary, the layout picture, the IR results of section
+12 and section 14 give route11's figures, which equal those of route10, the
+run that first met every check. Tables marked route9 (release 1.0) were not
+measured again: the pins, taps and scan chains come from the floorplan and
+scan scripts, which have not changed since, and route11's simulations
+passed on the same chains and commands. The main figures are the
+following.
 
-.. table:: Block summary, route10
+.. table:: Block summary, route11
 
    ========================  ==========================================================
    Item                      Value
@@ -69,7 +69,7 @@ the output column east of them, as the picture below shows.
 
 .. figure:: ../runs/guthrie_pdu_layout.png
 
-   Routed top level of route10 without routing, grid and fill: lanes 0 and 1
+   Routed top level of route11 without routing, grid and fill: lanes 0 and 1
    (light) and 2 and 3 (the switched region, darker) in the west column, the
    SRAM rows with their keep-outs, and the standard cells in the streets and
    columns
@@ -511,7 +511,7 @@ current, so the figures at 1.25 times the power are the measured ones times
 drop of each level, their sum (``make sta``) and the limit, all at 1.25 times
 the power. The lane's ``VDD`` figure applies to ``VDD_SW`` for lanes 2 and 3.
 
-.. table:: Static IR drop at 1.25 times the workload's power, route10
+.. table:: Static IR drop at 1.25 times the workload's power, route11
 
    ==========  ============  ===============  ========  ==========  ===========
    Rail        ``pdu_lane``  ``guthrie_pdu``  Sum       Sum (mV)    Limit
@@ -537,15 +537,15 @@ above.
 
 .. figure:: ../runs/ir_VDD.png
 
-   Static drop on ``VDD`` at 1.25 times the workload's power, route10
+   Static drop on ``VDD`` at 1.25 times the workload's power, route11
 
 .. figure:: ../runs/ir_VDD_SW.png
 
-   Static drop on ``VDD_SW`` at 1.25 times the workload's power, route10
+   Static drop on ``VDD_SW`` at 1.25 times the workload's power, route11
 
 .. figure:: ../runs/ir_VSS.png
 
-   Static drop on ``VSS`` at 1.25 times the workload's power, route10
+   Static drop on ``VSS`` at 1.25 times the workload's power, route11
 
 13 Host and firmware
 ====================
@@ -599,30 +599,33 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-Route10 gives SIGNOFF PASS on both levels in whole sign-off runs recorded
-with ``--record``: the top level in ``func``, ``sw_off`` and ``shift`` at
-every corner (setup +0.091 ns and hold +0.036 ns at worst), DRC 0, LVS 13
-of 13 items, antenna 0, and the lane in both of its modes. Route10 is not
-a rebuild from a clean clone: it keeps route9's stages up to the detailed
-route. The items below stand open.
+Route11 (release 1.1) gives SIGNOFF PASS on both levels, in the runs
+recorded with ``--record`` and in the runs with the release bars: the top
+level in ``func``, ``sw_off`` and ``shift`` at every corner (setup +0.091
+ns and hold +0.036 ns at worst), DRC 0, LVS 13 of 13 items, antenna 0, and
+the lane in both of its modes. The timing models pass their check (section
+7). The items below are limitations that no check covers.
 
 * Route9 (release 1.0) missed hold at the fast corner by 0.008 ns on one
   scan data input and had one LVS short between two nets whose Via1 cuts
   faced each other across 220 nm at one ``sg13g2_nor3_1``, which the kit's
-  Magic GDS input reads as one contact. Route10's ECO aims hold repair 60
-  ps higher and routes such nets again; a chip-level LVS with the same
-  rules should see no such pair in this block.
-* The Liberty models differ from flat timing by up to 0.254 ns on the top's
-  ``tcp_rx`` input hold and 1.008 ns on the lane's ``idle`` output hold, at
-  slow on route10 (section 7), so the chip should time the block's boundary
-  flat until the model check passes.
+  Magic GDS input reads as one contact. The ECO since aims hold repair 60
+  ps higher and routes such nets again; route11 has no such pair, and a
+  chip-level LVS with the same rules should see none in this block.
+* The top's flow and sign-off time the lanes through the lane's own
+  ``write_timing_model`` view, whose check arcs carry no derates and whose
+  outputs have one clock-to-output arc. Flat timing of both netlists
+  (``make sta``) covers the lane boundary and meets setup and hold at every
+  corner.
+* The fitted models serve ``func`` and ``sw_off``. Their clock-to-output
+  arcs are off in ``shift``, which is timed from the netlists, SPEF and
+  constraints. The fit takes the input's and the clock's transition as
+  independent and keeps the written load tables' slope; the check bounds
+  both at its two drive and load conditions (within 0.033 ns on route11).
 * The clock arrival at the top's registers spreads over 1.02 ns at the slow
-  corner on route10 (2.27 to 3.30 ns), against 0.69 ns on the earlier
+  corner on route11 (2.27 to 3.30 ns), against 0.69 ns on the earlier
   route8; its late end is not yet broken down. There is no useful-skew
   chain.
-* Route10 is not a rebuild from a clean clone. Two runs of one flow in
-  different checkouts differed from global route on, so a clean rebuild
-  can give other figures.
 * When one session's consecutive commands reach the sequencer out of order,
   the block takes 0.61 commands per cycle instead of 1.0 (first bench, commit
   11c1efa).

@@ -67,3 +67,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-24-top-hold-close-cuts (route10 round 1),eco,-0.247,-0.687,0.067,0,,3425899
 2026-12-24-top-hold-close-cuts (route10 round 2),eco,0.091,0.000,0.068,0,,3427216
 2026-12-24-top-hold-close-cuts (route10),final,0.091,0.000,0.036,0,0,3427216
+2026-12-24-release-1-1 (route11 round 1),eco,-0.247,-0.687,0.067,0,,3425899
+2026-12-24-release-1-1 (route11 round 2),eco,0.091,0.000,0.068,0,,3427216
+2026-12-24-release-1-1 (route11),final,0.091,0.000,0.036,0,0,3427216

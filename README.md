@@ -7,86 +7,76 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Routed top level of route10 without routing, grid and fill: lanes 0 and 1 and the switched lanes 2 and 3 in the west column, the six SRAM rows with their keep-outs, and the standard cells in the three streets, the arbiter column and the output column](runs/guthrie_pdu_layout.png)
+![Routed top level of route11 (release 1.1) without routing, grid and fill: lanes 0 and 1 and the switched lanes 2 and 3 in the west column, the six SRAM rows with their keep-outs, and the standard cells in the three streets, the arbiter column and the output column](runs/guthrie_pdu_layout.png)
 
-**Status.** Route10 gives SIGNOFF PASS on both levels in whole sign-off
-runs recorded with `--record` (`func`, `sw_off` and `shift`, every corner)
-and in their runs with the release bars.
-Route10 is not a rebuild from a clean clone: it takes release 1.0's
-database up to the detailed route and redoes the ECO and every later stage
-with the flow of commit 01c2cba. Release 1.0 (route9, tag `v1.0`) stays the
-last clean-clone release, and it is not signed off. The timing models of
-both levels still miss their own check against flat timing, which stands
-in `signoff/pending`.
+**Status.** Release 1.1 (commit c4a11da, tag `v1.1`) is signed off:
+`make -j 2 signoff` in a clean clone with an empty build folder ends with
+SIGNOFF PASS on both levels, in the runs recorded with `--record` and in
+the runs with the release bars, and every project check of the run
+passes: flat timing, utilization, IR, the gate-level simulations, and
+both view checks. The items under "Open" below are limitations that no
+sign-off check or target covers.
 
-## Route10
+## Release 1.1
 
-Route10 is `make -j 2 signoff` in the clone of release 1.0, after commit
-01c2cba changed the ECO (`flow/eco.tcl`, `flow/cut_spacing.tcl`): hold
-repair aims 60 ps above the flow's margin, and nets whose via cuts face
-another net's across 220 nm or less, which the kit's Magic GDS input closes
-into one contact, are routed again. Every stage up to the detailed route
-kept route9's database (flow 815042c), since their inputs did not change;
-the ECO, the final stage, the views, both levels' sign-off runs, the view
-checks, `make sim` and `make sta` ran again. The run was stopped once after
-the views and restarted at commit d564b92, which removed the top's hold and
-LVS rows from the pending list before the top's sign-off run; no stage was
-redone. The run record "Hold aim of the ECO and close via cuts (route10)"
-gives the causes and the stages. `make signoff` itself ends with an error,
-since the timing model check fails (listed as open below); every other
-check of the run passes.
+Release 1.1 is route11: `make -j 2 signoff` in a clean clone of a322937
+with an empty build folder, begun at 16:58 and ended at 19:47 with exit
+status 0 (2 h 49 min). It was stopped and started again twice in the same
+clone, after pulls that changed only the views' scripts, the flat timing
+script and the pending list: at aa78388 (the top's detailed route was
+redone) and at c4a11da (the ECO was redone). Every kept stage had inputs
+of the same content, and every stage's result is that of c4a11da, which
+the tag `v1.1` marks. The run record "Fitted timing models and release
+1.1 (route11)" gives the run and the timing model fit.
 
 | Level | Recorded run | Release run |
 |---|---|---|
-| `pdu_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `pdu_lane` | SIGNOFF PASS (26 passed) | SIGNOFF PASS (27 passed) |
 | `guthrie_pdu` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
-## Release 1.0
+Route11 repeats route10's ECO rounds and sign-off figures exactly;
+route10 took release 1.0's database up to the detailed route and is
+recorded in "Hold aim of the ECO and close via cuts (route10)".
 
-Release 1.0 is route9: `make -j 2 signoff` in a clean clone with an empty
-build folder, started at commit 815042c, whose flow and RTL every stage
-used. During the run the pending list was brought up to date twice
-(e926849, 8f60875), before the top's release run; the tag `v1.0` marks
-8f60875, which builds the same results as 815042c. The lane gave SIGNOFF
-PASS; the top gave SIGNOFF FAIL on hold at fast (-0.008 ns on one scan
-data input) and one LVS short, both of which route10 removes. Its figures
-are in the run record "Drain flag by street, chain removal and kept ECO
-rounds".
+Release 1.0 (route9, tag `v1.0` on 8f60875) was the first clean-clone
+release. Its top level gave SIGNOFF FAIL on hold at fast (-0.008 ns on one
+scan data input) and one LVS short, which route10's ECO removed; its
+figures are in "Drain flag by street, chain removal and kept ECO rounds".
 
 ## Targets and results
 
 Each target has one row, with the run that gives its figure and its
-commit. Route10 is the run above (commit d564b92, flow of 01c2cba).
-Sign-off figures are with extracted parasitics and propagated clocks, at
-slow / typical / fast. The history of every figure is in `runs/`.
+commit. Route11 is release 1.1 (commit c4a11da). Sign-off figures are with
+extracted parasitics and propagated clocks, at slow / typical / fast. The
+history of every figure is in `runs/`.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Commands per cycle, burst in CmdSN order | at least 1.0 | 1.00 | route10 sign-off, bench `workload` | d564b92 |
-| Decision latency | at most 10 edges | 8 | route10 sign-off, bench `latency` | d564b92 |
-| Bench runs passing, top | all | 14 of 14 items | route10 sign-off | d564b92 |
-| Mutants caught, top (all, control) | 85%, 70% | 100%, 95% | route10 sign-off | d564b92 |
-| Coverage, top (lines / branches) | 90% / 90% | 99.6% / 98.8% | route10 sign-off | d564b92 |
-| Cells, top level (buffers and ties aside) | at most 87,000 (1.5 x 58,000) | 41,582 | route10 sign-off | d564b92 |
-| Lane sign-off, every check, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS; setup +0.166 / +1.159 / +1.429, hold +0.190 / +0.108 / +0.047 ns | route10 | d564b92 |
-| Top sign-off, every check, all modes and corners | SIGNOFF PASS | SIGNOFF PASS | route10 | d564b92 |
-| Top setup, `func` and `sw_off` | 0 ns | +0.091 / +1.663 / +2.395 | route10 | d564b92 |
-| Top setup, `shift` | 0 ns | +1.530 / +4.201 / +5.664 | route10 | d564b92 |
-| Top hold, every mode | 0 ns | +0.198 / +0.095 / +0.036 | route10 | d564b92 |
-| Top slew, capacitance and fanout pins over | 0 | 0 / 0 / 0 | route10 | d564b92 |
-| Clock slew at register pins, typical | 150 ps | 130.3 ps, none over | route10 | d564b92 |
-| Port register offset from the mean clock arrival, `clk` at slow | 0.5 ns | 0.336 ns | route10 | d564b92 |
-| Clock insertion at slow, top registers / SRAM pins / lane registers | none set | 2.27 to 3.30 / 2.37 to 2.65 / 2.59 to 2.76 ns, spread 1.02 ns | route10, `make sta` | d564b92 |
-| Useful-skew delay chains on register clock pins | none (integration) | none | route10 | d564b92 |
-| Top DRC / LVS / antenna nets | 0 / 13 of 13 / 0 | 0 / 13 of 13 / 0 | route10 | d564b92 |
-| Die area | at most 5,556,200 um2 | 5,556,186 um2 | route10 | d564b92 |
-| Utilization, all levels' cells and SRAMs over the core | 55.5% to 56.5% | 55.92% | route10, `make sta` | d564b92 |
-| Static IR drop per level, VDD / VDD_SW / VSS | 1.1% top, 0.5% lane | top 0.635% / 0.309% / 0.634%, lane 0.039% / 0.039% / 0.049% | route10 | d564b92 |
-| Static IR drop summed over both levels at 1.25 times the power | 2% | 0.842% / 0.436% / 0.853% | route10, `make sta` | d564b92 |
-| Power on the workload, typical | none set | 71.68 mW | route10 | d564b92 |
-| Flat timing across both levels, `func` | 0 ns | setup +0.091 / +1.602 / +2.350, hold +0.173 / +0.105 / +0.051 | route10, `make sta` | d564b92 |
-| Scan shift, four-state reset, domain-off on the final netlists | pass | pass (8,510 bits, 404 cycles, 98 commands) | route10, `make sim` | d564b92 |
-| Hand-off views: LEF check / model check | both pass | LEF passes on both levels; model check fails by up to 0.254 ns (top) and 1.008 ns (lane) | route10, `make views-check` | d564b92 |
+| Commands per cycle, burst in CmdSN order | at least 1.0 | 1.00 | route11 sign-off, bench `workload` | c4a11da |
+| Decision latency | at most 10 edges | 8 | route11 sign-off, bench `latency` | c4a11da |
+| Bench runs passing, top | all | 14 of 14 items | route11 sign-off | c4a11da |
+| Mutants caught, top (all, control) | 85%, 70% | 100%, 95% | route11 sign-off | c4a11da |
+| Coverage, top (lines / branches) | 90% / 90% | 99.6% / 98.8% | route11 sign-off | c4a11da |
+| Cells, top level (buffers and ties aside) | at most 87,000 (1.5 x 58,000) | 41,582 | route11 sign-off | c4a11da |
+| Lane sign-off, every check, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS; setup +0.166 / +1.159 / +1.429, hold +0.190 / +0.108 / +0.047 ns | route11 | c4a11da |
+| Top sign-off, every check, all modes and corners | SIGNOFF PASS | SIGNOFF PASS | route11 | c4a11da |
+| Top setup, `func` and `sw_off` | 0 ns | +0.091 / +1.662 / +2.395 | route11 | c4a11da |
+| Top setup, `shift` | 0 ns | +1.529 / +4.201 / +5.663 | route11 | c4a11da |
+| Top hold, every mode | 0 ns | +0.198 / +0.095 / +0.036 | route11 | c4a11da |
+| Top slew, capacitance and fanout pins over | 0 | 0 / 0 / 0 | route11 | c4a11da |
+| Clock slew at register pins, typical | 150 ps | 130.3 ps, none over | route11 | c4a11da |
+| Port register offset from the mean clock arrival, `clk` at slow | 0.5 ns | 0.336 ns | route11 | c4a11da |
+| Clock insertion at slow, top registers / SRAM pins / lane registers | none set | 2.27 to 3.30 / 2.37 to 2.65 / 2.59 to 2.76 ns, spread 1.02 ns | route11, `make sta` | c4a11da |
+| Useful-skew delay chains on register clock pins | none (integration) | none | route11 | c4a11da |
+| Top DRC / LVS / antenna nets | 0 / 13 of 13 / 0 | 0 / 13 of 13 / 0 | route11 | c4a11da |
+| Die area | at most 5,556,200 um2 | 5,556,186 um2 | route11 | c4a11da |
+| Utilization, all levels' cells and SRAMs over the core | 55.5% to 56.5% | 55.92% | route11, `make sta` | c4a11da |
+| Static IR drop per level, VDD / VDD_SW / VSS | 1.1% top, 0.5% lane | top 0.635% / 0.309% / 0.634%, lane 0.039% / 0.039% / 0.049% | route11 | c4a11da |
+| Static IR drop summed over both levels at 1.25 times the power | 2% | 0.842% / 0.436% / 0.853% | route11, `make sta` | c4a11da |
+| Power on the workload, typical | none set | 71.68 mW | route11 | c4a11da |
+| Flat timing across both levels, `func` | 0 ns | setup +0.091 / +1.602 / +2.350, hold +0.173 / +0.105 / +0.051 | route11, `make sta` | c4a11da |
+| Scan shift, four-state reset, domain-off on the final netlists | pass | pass (8,510 bits, 404 cycles, 98 commands) | route11, `make sim` | c4a11da |
+| Hand-off views: LEF check / model check (50 ps) | both pass | both pass on both levels; model within 0.033 ns of flat timing in every group, corner and condition | route11, `make views-check` | c4a11da |
 
 ## Closed and open
 
@@ -113,25 +103,32 @@ Closed:
   corner in every mode, with no useful-skew chain; the ECO's hold repair
   aims above the flow's margin, and no two nets' via cuts face each other
   across 220 nm or less.
-- The top level's whole sign-off run: SIGNOFF PASS on route10, recorded.
+- The top level's whole sign-off run: SIGNOFF PASS on route11, recorded,
+  and with the release bars.
+- A rebuild from a clean clone: release 1.1 (route11), whose figures equal
+  route10's.
+- The timing models: `write_timing_model`'s model fitted to flat timing
+  (`scripts/views/fit_model.py`), within 0.033 ns of flat timing with the
+  constraints' drivers and loads and with small drivers and 0.1 pF loads.
 - Size, utilization, clocks, electrical limits, DRC, LVS, antenna, IR and
   power.
 - The project's own checks (`make sim`, `make sta`, `make views-check`,
-  `make cut-spacing-selftest`), each seen to fail on a bad input.
+  `make cut-spacing-selftest`, `make views-fit-selftest`), each seen to
+  fail on a bad input.
 - The UPF of both domains (`power/guthrie_pdu.upf`), and the integration
   notes (`doc/integration.rst`).
 
-Open (each miss stands in `signoff/pending` with its figure):
-- The timing model: OpenROAD's `write_timing_model` sets the derates aside
-  and gives each output one clock-to-output arc for setup and hold, so the
-  model's port slacks differ from flat timing by up to 0.254 ns (top,
-  `tcp_rx` input hold at slow) and 1.008 ns (lane, `idle` output hold at
-  slow), against the check's 50 ps (route10).
-- A rebuild from a clean clone with the flow of 01c2cba has not been run:
-  route10 reuses route9's stages up to the detailed route. Two runs of one
-  flow in different checkouts (route9 and a preview in the working build)
-  differed from global route on, so a clean rebuild's figures can differ
-  from route10's.
+Open (limitations that no sign-off check or target covers; the pending
+list is empty):
+- The top's flow and sign-off time the lanes through the lane's own
+  `write_timing_model` view, whose check arcs carry no derates and whose
+  outputs have one clock-to-output arc. Flat timing of both netlists
+  (`make sta`) covers the lane boundary and meets setup and hold at every
+  corner. The fitted model cannot take its place there, since its
+  clock-to-output arcs are off in `shift`.
+- The fitted models serve `func` and `sw_off`; `shift` is timed from the
+  netlists, SPEF and constraints.
+- The clock arrival at the top's registers spreads over 1.02 ns at slow.
 - Throughput when one session's consecutive commands reach the sequencer out
   of order: 0.61 commands per cycle.
 - `scan_out` is the last register of each chain and is unknown until a
@@ -142,13 +139,18 @@ Open (each miss stands in `signoff/pending` with its figure):
 `make views` writes the hand-off views of both levels under `build/views/`
 from the final databases: GDS with the SRAMs and lanes merged, a LEF
 abstract, Liberty models per corner in `func`, netlists with and without
-supply pins, SPEF per corner, SDC per mode and the UPF. `make views-check`
-compares every LEF pin and supply tap with the routed DEF, and each
-model's port slacks with flat timing at the same corner;
-`make views-check-selftest` shows both checks failing on a moved pin and on
-a model timed against the wrong corner. The integration notes
-(`doc/integration.rst`) describe the views, the power sequencing and the
-known limitations.
+supply pins, SPEF per corner, SDC per mode and the UPF. Each Liberty model
+is written by `write_timing_model` in a session with only its corner and
+then fitted to flat timing of both levels' netlists and parasitics: the
+block's derates included, constraint tables over the data and the clock
+transition, and late and early clock-to-output arcs (the integration
+notes, section 7, say how the chip uses them). `make views-check` compares
+every LEF pin and supply tap with the routed DEF, and each model's port
+slacks with flat timing at the same corner under two drive and load
+conditions; `make views-check-selftest` shows both checks failing on a
+moved pin and on a model timed against the wrong corner. The integration
+notes (`doc/integration.rst`) describe the views, the power sequencing and
+the known limitations.
 
 ## Layout of the repository
 
