@@ -157,6 +157,22 @@ if {[info exists ::env(CTS_REMOVE_CHAINS)]} {
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+
+# The gated trees drift from their aim during repair and legalization: at
+# the end of route13's tree stage the place FIFO's output entry arrived
+# 0.46 ns after its reference and the progress table's late gate 0.41 ns,
+# while the same correction run again on that database moved 43 of 103
+# gates and left a median error of 0.035 ns. The pins are therefore
+# corrected once more here, and hold is repaired again on the moved tree.
+# A level without hung pins (the lane) skips it.
+if {[llength $detached] > 0} {
+    estimate_parasitics -placement
+    correct_macro_clocks $detached
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+}
 optimize_mirroring
 global_connect
 check_placement -verbose

@@ -24,6 +24,7 @@ set block     [ord::get_db_block]
 
 source $::env(FLOW_DIR)/incremental.tcl
 source $::env(FLOW_DIR)/cut_spacing.tcl
+source $::env(FLOW_DIR)/macro_clocks.tcl
 
 # sta::max_fanout_violation_count crashes once the SPEF is read, so the
 # violators are counted from the report
@@ -98,48 +99,64 @@ proc add_diodes {block} {
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that the change did not touch. The wiring of that pin's cell is destroyed
-# and the route is run again, once.
+# and the route is run again. Route13's third round stopped a second time
+# on another pin after the first retry, so up to four retries are made, as
+# long as each names a pin or net not yet handled.
 proc route_eco {block level_dir name} {
     set route_args [list \
         -output_drc $level_dir/${name}_drc.rpt \
         -output_maze $level_dir/${name}_maze.log \
         -droute_end_iter 64 \
         -verbose 1]
-    if {![catch {detailed_route {*}$route_args} message]} {
-        return
-    }
-    set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-    set cells {}
-    if {[file exists $log]} {
-        set stream [open $log]
-        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
-            lappend cells [file dirname $pin]
+    set handled {}
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            return
         }
-        close $stream
-    }
-    # The router's connectivity check (DRT-0206) names nets whose pins its
-    # wiring does not reach: their wiring is destroyed and they are routed
-    # again, once
-    set nets {}
-    if {[file exists $log]} {
-        set stream [open $log]
-        foreach {- net} [regexp -all -inline {Error: (\S+) \d+ pins? not visited} [read $stream]] {
-            lappend nets $net
+        if {$attempt >= 4} {
+            error "eco.tcl: detailed route failed after $attempt retries: $message"
         }
-        close $stream
-    }
-    if {[llength $cells] == 0 && [llength $nets] == 0} {
-        error "eco.tcl: detailed route failed: $message"
-    }
-    puts "eco rerouting the nets of [lsort -unique $cells] and [lsort -unique $nets]"
-    destroy_cell_wires $block [lsort -unique $cells]
-    foreach name [lsort -unique $nets] {
-        set net [$block findNet [string map {\\ {}} $name]]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+        set text ""
+        if {[file exists $log]} {
+            set stream [open $log]
+            set text [read $stream]
+            close $stream
+        }
+        set cells {}
+        foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            if {"cell [file dirname $pin]" ni $handled} {
+                lappend cells [file dirname $pin]
+            }
+        }
+        # The router's connectivity check (DRT-0206) names nets whose pins
+        # its wiring does not reach: their wiring is destroyed too
+        set nets {}
+        foreach {- net} [regexp -all -inline {Error: (\S+) \d+ pins? not visited} $text] {
+            if {"net $net" ni $handled} {
+                lappend nets $net
+            }
+        }
+        set cells [lsort -unique $cells]
+        set nets  [lsort -unique $nets]
+        if {[llength $cells] == 0 && [llength $nets] == 0} {
+            error "eco.tcl: detailed route failed: $message"
+        }
+        puts "eco rerouting the nets of $cells and $nets (retry [expr {$attempt + 1}])"
+        destroy_cell_wires $block $cells
+        foreach net_name $nets {
+            set net [$block findNet [string map {\\ {}} $net_name]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        foreach cell $cells {
+            lappend handled "cell $cell"
+        }
+        foreach net_name $nets {
+            lappend handled "net $net_name"
         }
     }
-    detailed_route {*}$route_args
 }
 
 proc route_violations {report} {
@@ -237,6 +254,72 @@ proc buffer_clock_slew {round} {
                   [$net getName] $worst [expr {$reach / double($dbu)}] [llength $far] [llength $loads]]
     }
     puts "eco clock slew: $count clock nets buffered"
+}
+
+# Useful skew at the last setup misses. Route13's second round left 21
+# endpoints at slow, 0.142 ns at worst (the drain engine's look_stored, the
+# decision stage's d_task and d_exp), whose capture clocks arrive 0.25 to
+# 0.28 ns before their launch clocks; repair found no move on them and lost
+# 9 ps in its third round. Their own outputs had 0.79 to 5.98 ns to spare
+# at slow and their inputs 0.34 to 0.71 ns of hold at fast. Such a register
+# gets its clock pin behind a chain of sg13g2_buf_4 beside it, one for each
+# 0.1 ns that it lacks (three at most), if it stays off port paths, its
+# outputs keep 0.2 ns a buffer and 0.1 ns more, and its data input keeps
+# 0.06 ns of hold at fast a buffer and 0.1 ns more (the scan data input is
+# left to hold repair, since shift paths carry no functional setup). The
+# aim is repair's.
+proc skew_endpoints {round aim} {
+    set ports [data_ports]
+    # A search frees the path ends of the one before, so the endpoints and
+    # their slacks are copied out first
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $aim] {
+        lappend ends [list [sta::sta_to_db_pin [[$path vertex] pin]] [get_property $path slack]]
+    }
+    set count 0
+    set registers 0
+    foreach end $ends {
+        lassign $end iterm slack
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![is_register $inst] || [[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {[is_port_register $clock {*}$ports]} {
+            puts "eco useful skew: [$inst getName] left, on a port path"
+            continue
+        }
+        set lack   [expr {$aim - $slack}]
+        set stages [expr {min(3, int(ceil($lack / 0.1)))}]
+        set name   [$inst getName]
+        set launch [lindex [find_timing_paths -from [pin_of $clock] -path_delay max -corner slow] 0]
+        set outputs [expr {$launch eq "" ? 1e9 : [get_property $launch slack]}]
+        if {$outputs < 0.2 * $stages + 0.1} {
+            puts [format "eco useful skew: %s (%.3f ns) left, outputs %.3f ns" $name $slack $outputs]
+            continue
+        }
+        set early [lindex [find_timing_paths -to [pin_of $iterm] -path_delay min -corner fast] 0]
+        set hold [expr {$early eq "" ? 1e9 : [get_property $early slack]}]
+        if {$hold < 0.06 * $stages + 0.1} {
+            puts [format "eco useful skew: %s (%.3f ns) left, hold %.3f ns at fast" $name $slack $hold]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            incr count
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [pin_of $clock]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkskew_${round}_$count -net_name clknet_skew_${round}_$count
+        }
+        incr registers
+        puts [format "eco useful skew: %s (%.3f ns) behind %d buffers, outputs %.3f ns, hold %.3f ns" \
+                  $name $slack $stages $outputs $hold]
+    }
+    puts "eco useful skew: $registers registers, $count buffers"
 }
 
 # ----------------------------------------------------------------------------
@@ -437,6 +520,8 @@ while {1} {
     # route cannot do on stored guides (GRT-0703)
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     report_figures setup
+    skew_endpoints $eco_round $setup_margin
+    report_figures skew
     repair_timing -hold -hold_margin $hold_margin
     report_figures hold
 

@@ -132,7 +132,7 @@ $(eval $(call stage,TOP_GRT_RUN,$(TOP_DIR),global_route,flow/global_route.tcl,$(
 $(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),detail_route,flow/detail_route.tcl,$(TOP_DIR)/global_route.odb $(TOP_INPUTS)))
 
 # Repair on the extracted routed top, rerouted incrementally
-$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),eco,flow/eco.tcl,$(TOP_DIR)/detail_route.odb flow/incremental.tcl flow/cut_spacing.tcl $(TOP_INPUTS)))
+$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),eco,flow/eco.tcl,$(TOP_DIR)/detail_route.odb flow/incremental.tcl flow/cut_spacing.tcl flow/macro_clocks.tcl $(TOP_INPUTS)))
 
 TOP_FINAL = $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
             $(TOP_DIR)/parasitics/slow.spef $(TOP_DIR)/parasitics/fast.spef \

@@ -8,7 +8,9 @@
 # after the ungated ones round them in the first routed top. Each gate fed
 # from the clock port is therefore taken off after the tree, with a lead of
 # its own tree's median latency, and hung with the macros on the register
-# tree by target arrival. The gates' old tree is removed.
+# tree by target arrival. The gates' old tree is removed. A gate whose
+# registers lie on port paths aims them at the mean arrival of the tree
+# (macro_clocks.tcl).
 
 # The clock port's net above a pin, through buffers alone, or NULL
 proc clock_root {iterm} {
@@ -30,6 +32,8 @@ proc clock_root {iterm} {
 proc detach_gate_clocks {} {
     set block [ord::get_db_block]
     set detached {}
+    set ports [data_ports]
+    set port_gates 0
     foreach inst [$block getInsts] {
         if {![is_clock_gate $inst]} {
             continue
@@ -44,8 +48,15 @@ proc detach_gate_clocks {} {
             continue
         }
         set lead [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - [get_property [iterm_pin $clock] arrival_max_rise]}]
-        lappend detached [list $clock [$root getName] $lead]
+        # Registers on port paths are found while the gate still clocks them
+        set on_port [port_sinks [gated_sinks $inst] $ports]
+        if {[llength $on_port] > 0} {
+            incr port_gates
+            puts "gate clocks: [$inst getName] has [llength $on_port] registers on port paths"
+        }
+        lappend detached [list $clock [$root getName] $lead $on_port]
     }
+    puts "gate clocks: $port_gates gates aimed at the mean arrival for their port registers"
     foreach entry $detached {
         [lindex $entry 0] disconnect
     }

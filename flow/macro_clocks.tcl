@@ -141,8 +141,86 @@ proc nearest_driver {drivers x y target} {
     return $best
 }
 
+# Registers on port paths. Sign-off holds each register that a data port
+# reaches, or that reaches one, within 0.5 ns of the mean clock arrival of
+# all registers, since the port budgets count from that mean. A clock gate
+# hung by the registers round it can miss that: route13 hung the place
+# FIFO's output entry by its neighbours in the east, and its 123 registers
+# arrived 0.60 ns after the mean at slow. The scan, test, reset and clock
+# ports are left out, as the functional modes hold or exclude them.
+proc data_ports {} {
+    set clocks {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clocks [get_full_name $source]
+        }
+    }
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name ni $clocks && ![string match scan_* $name] && $name ni {test_mode rst_n presetn}} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    return [list $inputs $outputs]
+}
+
+# The sinks of a gate that lie on a port path. Eight sinks spread over the
+# list are tried first, and the rest only where one of them does.
+proc port_sinks {sinks ports} {
+    lassign $ports inputs outputs
+    set on_port {}
+    set step [expr {max(1, [llength $sinks] / 8)}]
+    set sampled 0
+    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+        if {[is_port_register [lindex $sinks $index] $inputs $outputs]} {
+            set sampled 1
+            break
+        }
+    }
+    if {!$sampled} {
+        return {}
+    }
+    foreach sink $sinks {
+        if {[is_port_register $sink $inputs $outputs]} {
+            lappend on_port $sink
+        }
+    }
+    return $on_port
+}
+
+proc is_port_register {sink inputs outputs} {
+    set inst [[$sink getInst] getName]
+    if {[llength [find_timing_paths -from [iterm_pin $sink] -to $outputs -path_delay max]] > 0} {
+        return 1
+    }
+    set data [sta::find_pin $inst/D]
+    return [expr {$data ne "NULL" && $data ne "" &&
+                  [llength [find_timing_paths -from $inputs -to $data -path_delay max]] > 0}]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The arrival that a pin aims at: for a gate with registers on port paths,
+# the mean of the tree's registers; else the median of those round it
+proc pin_reference {entry registers x y} {
+    if {[llength $entry] > 3 && [llength [lindex $entry 3]] > 0} {
+        return [mean [lmap register $registers {lindex $register 1}]]
+    }
+    return [local_arrival $registers $x $y]
+}
+
 # Each pin's target is the median slow-corner arrival of its clock's ungated
-# registers round it, less its lead. It is hung on the nearest driver
+# registers round it (for a gate on port paths, their mean over the tree),
+# less its lead. It is hung on the nearest driver
 # through a buffer of its own beside the tree buffer, so that a long wire to
 # it never slows the tree: a lane hung straight on the trunk held half the
 # registers 0.6 ns late in the first routed top.
@@ -166,7 +244,7 @@ proc attach_macro_clocks {detached} {
         if {[llength $registers] == 0} {
             error "macro_clocks.tcl: no register on $clock_net for $name"
         }
-        set target [expr {[local_arrival $registers $x $y] - [macro_lead $entry]}]
+        set target [expr {[pin_reference $entry $registers $x $y] - [macro_lead $entry]}]
         set best [nearest_driver $drivers $x $y $target]
         if {$best eq ""} {
             error "macro_clocks.tcl: no clock buffer with a free output for $name"
@@ -193,9 +271,9 @@ proc attach_macro_clocks {detached} {
 
 # Once the long wires are buffered and the cells legal, the registers round
 # each pin have moved (0.2 ns on the first trial). Each pin whose effective
-# arrival (its gated registers' median, or its own plus its lead) misses
-# theirs by more than 0.08 ns has its buffer moved to the driver that
-# corrects it.
+# arrival (its gated registers' median, those on port paths for a gate that
+# has them, or its own plus its lead) misses its reference by more than
+# 0.08 ns has its buffer moved to the driver that corrects it.
 proc correct_macro_clocks {detached} {
     if {[llength $detached] == 0} {
         return
@@ -209,7 +287,7 @@ proc correct_macro_clocks {detached} {
     set moved 0
     set errors {}
     foreach entry $detached {
-        lassign $entry iterm clock_net lead
+        lassign $entry iterm clock_net lead on_port
         set buffer [[[$iterm getNet] getFirstOutput] getInst]
         if {![string match clkmacro_* [$buffer getName]]} {
             continue
@@ -217,12 +295,14 @@ proc correct_macro_clocks {detached} {
         lassign [dict get $trees $clock_net] drivers registers
         lassign [$iterm getAvgXY] found x y
         set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
-        if {$lead ne ""} {
+        if {[llength $on_port] > 0} {
+            set effective [median [lmap sink $on_port {get_property [iterm_pin $sink] arrival_max_rise}]]
+        } elseif {$lead ne ""} {
             set effective [median [lmap sink [gated_sinks [$iterm getInst]] {get_property [iterm_pin $sink] arrival_max_rise}]]
         } else {
             set effective [expr {$arrival + [macro_lead $entry]}]
         }
-        set error [expr {$effective - [local_arrival $registers $x $y]}]
+        set error [expr {$effective - [pin_reference $entry $registers $x $y]}]
         lappend errors [expr {abs($error)}]
         if {abs($error) <= 0.08} {
             continue
