@@ -469,15 +469,22 @@ report_paths
 # that the best one becomes the stage's database, filled by a session of
 # its own when it is not the last. A round whose detailed route fails is
 # dropped in the same way once an earlier round is kept. Rounds stop when
-# setup and hold are met and no pin is over its slew or capacitance limit,
-# when a round gains less than 20 ps, or after ECO_ROUNDS rounds. The first
+# setup and hold meet their goals below and no pin is over its slew or
+# capacitance limit, when a round gains less than 20 ps, or after
+# ECO_ROUNDS rounds. The first
 # round is always kept, since the routed input has no hold repair. A pin
 # over its limit counts as 0.1 ns of miss: a rebuild of release 1.1 on
 # another machine met setup and hold in its first round, stopped there,
 # and kept three drivers at 311 fF against 300 fF at slow, whose routes
 # came back longer than their estimates, so the sign-off failed on them.
+# Setup and hold count as met only with a margin that covers a rebuild on
+# another machine: release 1.1's rebuild there moved the sign-off's setup
+# in func and sw_off by up to 0.015 ns and hold by up to 0.004 ns at fast,
+# so a round is judged against 0.03 ns of setup and 0.01 ns of hold.
+set ::eco_setup_goal 0.03
+set ::eco_hold_goal  0.01
 proc round_score {setup hold limits} {
-    return [expr {min($setup, 0.0) + min($hold, 0.0) - 0.1 * $limits}]
+    return [expr {min($setup - $::eco_setup_goal, 0.0) + min($hold - $::eco_hold_goal, 0.0) - 0.1 * $limits}]
 }
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set_dont_use [get_lib_cells */sg13g2_buf_1]
@@ -625,7 +632,7 @@ while {1} {
         file delete $level_dir/eco_round.odb
         break
     }
-    if {($setup >= 0 && $hold >= 0 && $limits == 0) || $eco_round >= $max_rounds || ($eco_round > 1 && $gain < 0.020)} {
+    if {($setup >= $::eco_setup_goal && $hold >= $::eco_hold_goal && $limits == 0) || $eco_round >= $max_rounds || ($eco_round > 1 && $gain < 0.020)} {
         break
     }
 }
