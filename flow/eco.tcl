@@ -256,6 +256,82 @@ proc buffer_clock_slew {round} {
     puts "eco clock slew: $count clock nets buffered"
 }
 
+# Clock gates on port paths. Sign-off holds each register on a port path
+# within 0.5 ns of the mean arrival of the clock's registers at every
+# corner. The routed tree and the clock slew buffers move them: route13's
+# R2T beat gate had its output registers 0.23 ns after the mean at the tree
+# stage and 0.51 ns after it at sign-off, behind two clock slew buffers of
+# the ECO. Each round therefore takes the gates whose registers lie on port
+# paths and, where those registers reach more than 0.3 ns from the mean at
+# slow, moves the gate's hanging buffer to the driver that puts their
+# midrange on the mean (macro_clocks.tcl).
+proc correct_port_gates {} {
+    set block [ord::get_db_block]
+    set ports [data_ports]
+    set means [dict create]
+    foreach clock [all_clocks] {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                lappend arrivals $arrival
+            }
+        }
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength $arrivals] > 0} {
+                dict set means [[$bterm getNet] getName] [mean $arrivals]
+            }
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate $inst]} {
+            continue
+        }
+        set clock  [$inst findITerm CLK]
+        set driver [[$clock getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkmacro_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set buffer [$driver getInst]
+        set root [clock_root [$buffer findITerm A]]
+        if {$root eq "NULL" || ![dict exists $means [$root getName]]} {
+            continue
+        }
+        set on_port [port_sinks [gated_sinks $inst] $ports]
+        if {[llength $on_port] == 0} {
+            continue
+        }
+        set mean_arrival [dict get $means [$root getName]]
+        set arrivals [lmap sink $on_port {get_property [iterm_pin $sink] arrival_max_rise}]
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late  [tcl::mathfunc::max {*}$arrivals]
+        set reach [expr {max($late - $mean_arrival, $mean_arrival - $early)}]
+        set error [expr {($early + $late) / 2.0 - $mean_arrival}]
+        puts [format "eco port gates: %s, %d registers on port paths at %.3f to %.3f ns, mean %.3f ns" \
+                  [$inst getName] [llength $on_port] $early $late $mean_arrival]
+        if {$reach <= 0.3 || abs($error) <= 0.05} {
+            continue
+        }
+        lassign [clock_tree [$root getName]] drivers registers
+        lassign [$clock getAvgXY] found x y
+        set best [nearest_driver $drivers $x $y [expr {[get_property [iterm_pin $clock] arrival_max_rise] - $error}]]
+        if {$best eq ""} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [[lindex $best 0] getNet]
+        lassign [[lindex $best 0] getAvgXY] found bx by
+        $buffer setLocation $bx $by
+        incr moved
+        puts [format "eco port gates: %s moved to %s (%.3f ns), %.3f ns to correct" \
+                  [$inst getName] [[[lindex $best 0] getInst] getName] [lindex $best 1] $error]
+    }
+    puts "eco port gates: $moved gates moved"
+}
+
 # Useful skew at the last setup misses. Route13's second round left 21
 # endpoints at slow, 0.142 ns at worst (the drain engine's look_stored, the
 # decision stage's d_task and d_exp), whose capture clocks arrive 0.25 to
@@ -520,6 +596,7 @@ while {1} {
     est::set_parasitics_src placement
 
     buffer_clock_slew $eco_round
+    correct_port_gates
     repair_design -slew_margin 20 -cap_margin 20
     report_figures design
 

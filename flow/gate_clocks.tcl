@@ -12,23 +12,6 @@
 # registers lie on port paths aims them at the mean arrival of the tree
 # (macro_clocks.tcl).
 
-# The clock port's net above a pin, through buffers alone, or NULL
-proc clock_root {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]] > 0} {
-            return $net
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            return NULL
-        }
-        set input [[$driver getInst] findITerm A]
-        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    }
-    return NULL
-}
-
 proc detach_gate_clocks {} {
     set block [ord::get_db_block]
     set detached {}

@@ -13,6 +13,23 @@ proc iterm_pin {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# The clock port's net above a pin, through buffers alone, or NULL
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return $net
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return NULL
+        }
+        set input [[$driver getInst] findITerm A]
+        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    return NULL
+}
+
 proc detach_macro_clocks {} {
     set block [ord::get_db_block]
     set clock_nets {}
@@ -69,7 +86,8 @@ proc clock_tree {root} {
                 set master [$inst getMaster]
                 if {[string match sg13g2_buf_* [$master getName]]} {
                     set output [$inst findITerm X]
-                    if {[$output getNet] ne "NULL" && ![string match clkmacro_* [$inst getName]]} {
+                    if {[$output getNet] ne "NULL" && ![string match clkmacro_* [$inst getName]]
+                        && ![string match clkskew_* [$inst getName]]} {
                         lappend drivers $output
                         lappend next [$output getNet]
                     }
@@ -209,6 +227,13 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Halfway between the earliest and the latest value: a gate's registers on
+# port paths spread (the R2T generator's beat gate by 0.42 ns at route14's
+# tree stage), and the offset limit binds at both ends
+proc midrange {values} {
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+}
+
 # The arrival that a pin aims at: for a gate with registers on port paths,
 # the mean of the tree's registers; else the median of those round it
 proc pin_reference {entry registers x y} {
@@ -271,9 +296,9 @@ proc attach_macro_clocks {detached} {
 
 # Once the long wires are buffered and the cells legal, the registers round
 # each pin have moved (0.2 ns on the first trial). Each pin whose effective
-# arrival (its gated registers' median, those on port paths for a gate that
-# has them, or its own plus its lead) misses its reference by more than
-# 0.08 ns has its buffer moved to the driver that corrects it.
+# arrival (its gated registers' median, the midrange of those on port paths
+# for a gate that has them, or its own plus its lead) misses its reference
+# by more than 0.08 ns has its buffer moved to the driver that corrects it.
 proc correct_macro_clocks {detached} {
     if {[llength $detached] == 0} {
         return
@@ -296,7 +321,7 @@ proc correct_macro_clocks {detached} {
         lassign [$iterm getAvgXY] found x y
         set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
         if {[llength $on_port] > 0} {
-            set effective [median [lmap sink $on_port {get_property [iterm_pin $sink] arrival_max_rise}]]
+            set effective [midrange [lmap sink $on_port {get_property [iterm_pin $sink] arrival_max_rise}]]
         } elseif {$lead ne ""} {
             set effective [median [lmap sink [gated_sinks [$iterm getInst]] {get_property [iterm_pin $sink] arrival_max_rise}]]
         } else {
