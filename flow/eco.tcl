@@ -316,15 +316,11 @@ proc correct_port_gates {} {
         }
         lassign [clock_tree [$root getName]] drivers registers
         lassign [$clock getAvgXY] found x y
-        set best [nearest_driver $drivers $x $y [expr {[get_property [iterm_pin $clock] arrival_max_rise] - $error}]]
+        set best [move_hanging_buffer $buffer $drivers $x $y \
+                      [expr {[get_property [iterm_pin $clock] arrival_max_rise] - $error}]]
         if {$best eq ""} {
             continue
         }
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [[lindex $best 0] getNet]
-        lassign [[lindex $best 0] getAvgXY] found bx by
-        $buffer setLocation $bx $by
         incr moved
         puts [format "eco port gates: %s moved to %s (%.3f ns), %.3f ns to correct" \
                   [$inst getName] [[[lindex $best 0] getInst] getName] [lindex $best 1] $error]

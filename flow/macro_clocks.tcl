@@ -294,6 +294,22 @@ proc attach_macro_clocks {detached} {
     }
 }
 
+# A pin's hanging buffer moved onto the driver that comes nearest a new
+# target at the pin (nearest_driver), and placed beside it. Returns that
+# driver's entry, or "" where none is free.
+proc move_hanging_buffer {buffer drivers x y target} {
+    set best [nearest_driver $drivers $x $y $target]
+    if {$best eq ""} {
+        return ""
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[lindex $best 0] getNet]
+    lassign [[lindex $best 0] getAvgXY] found bx by
+    $buffer setLocation $bx $by
+    return $best
+}
+
 # Once the long wires are buffered and the cells legal, the registers round
 # each pin have moved (0.2 ns on the first trial). Each pin whose effective
 # arrival (its gated registers' median, the midrange of those on port paths
@@ -332,16 +348,9 @@ proc correct_macro_clocks {detached} {
         if {abs($error) <= 0.08} {
             continue
         }
-        set best [nearest_driver $drivers $x $y [expr {$arrival - $error}]]
-        if {$best eq ""} {
-            continue
+        if {[move_hanging_buffer $buffer $drivers $x $y [expr {$arrival - $error}]] ne ""} {
+            incr moved
         }
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [[lindex $best 0] getNet]
-        lassign [[lindex $best 0] getAvgXY] found bx by
-        $buffer setLocation $bx $by
-        incr moved
     }
     estimate_parasitics -placement
     puts [format "macro clocks: %d of %d pins moved, median error %.3f ns before" $moved [llength $errors] [median $errors]]
