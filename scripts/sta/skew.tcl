@@ -248,6 +248,25 @@ if {[lsearch -exact $corners slow] >= 0 && [dict exists $sinks top]} {
             }
         }
     }
+    # The ECO's useful-skew buffers (clkskew_*), each ahead of one register's
+    # clock pin or of another such buffer, and the delay that they add
+    set skew_buffers [get_cells -quiet clkskew_*]
+    set skew_delay 0.0
+    foreach cell $skew_buffers {
+        set name [get_full_name $cell]
+        set in  [late_arrival [get_pins $name/A]]
+        set out [late_arrival [get_pins $name/X]]
+        if {$in ne "" && $out ne ""} {
+            set skew_delay [expr {$skew_delay + $out - $in}]
+        }
+    }
+    set skewed_registers 0
+    if {[llength $skew_buffers] > 0} {
+        set skewed [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet clkskew_*/X]] -filter "direction == input"]
+        set skewed_registers [llength [lsearch -all -inline -not [lmap pin $skewed {get_full_name $pin}] clkskew_*]]
+    }
+    puts [format "sta skew useful: %d registers behind %d useful-skew buffers, %.3f ns of slow delay in all" \
+        $skewed_registers [llength $skew_buffers] $skew_delay]
     foreach key [lsort [array names shown]] {
         lassign $shown($key) pin arrival path
         puts [format "sta skew late path %s at %.3f ns (%s)" $pin $arrival $key]
