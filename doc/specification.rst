@@ -1042,6 +1042,30 @@ the tree. Once the long wires are buffered and the cells legal, every pin
 whose arrival misses the target by more than 0.08 ns is moved once more
 (run record "Top clock gates hung by target arrival").
 
+The port budgets count from the mean clock arrival of all registers, and
+the sign-off command holds every register on a port path within 0.5 ns of
+that mean. A gate whose registers lie on a port path (the place FIFO's
+entries, the R2T beat register and the APB response and field registers)
+is therefore aimed at the mean arrival of the whole tree, with the midrange
+of its port registers in place of the median of the registers round it.
+Repair and legalization move the gated trees after that correction, so the
+pins are corrected a second time once hold is repaired, and hold is
+repaired again. In each ECO round a gate whose port registers reach more
+than 0.3 ns from the mean at slow, on the extracted tree and the round's
+clock slew buffers, has its hanging buffer moved to the tree net that
+brings their midrange to the mean.
+
+The ECO also skews single registers. A register whose data input still
+misses setup (with repair's aim of 0.15 ns) after the round's repair, and
+whose own outputs and data-input hold have room, gets its clock pin behind
+one ``sg13g2_buf_4`` beside it for each 0.1 ns it lacks, three at most.
+Registers on port paths are never skewed. The room asked for is 0.2 ns of
+setup a buffer and 0.1 ns more on every path that the register starts,
+and 0.06 ns of hold at fast a buffer and 0.1 ns more at its data input,
+from every startpoint but the register itself (its loop through its own
+enable multiplexer keeps its hold whatever its clock); a register with
+room for fewer buffers than it lacks gets as many as the room allows.
+
 11 Power grid and IR drop
 =========================
 

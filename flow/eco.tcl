@@ -335,11 +335,14 @@ proc correct_port_gates {} {
 # 9 ps in its third round. Their own outputs had 0.79 to 5.98 ns to spare
 # at slow and their inputs 0.34 to 0.71 ns of hold at fast. Such a register
 # gets its clock pin behind a chain of sg13g2_buf_4 beside it, one for each
-# 0.1 ns that it lacks (three at most), if it stays off port paths, its
-# outputs keep 0.2 ns a buffer and 0.1 ns more, and its data input keeps
-# 0.06 ns of hold at fast a buffer and 0.1 ns more (the scan data input is
-# left to hold repair, since shift paths carry no functional setup). The
-# aim is repair's.
+# 0.1 ns that it lacks (three at most), if it stays off port paths, and as
+# many as keep 0.2 ns a buffer and 0.1 ns more on its outputs and 0.06 ns
+# of hold at fast a buffer and 0.1 ns more at its data input. That hold
+# leaves out the register's own loop, which its clock does not change, and
+# the scan data input, which is left to hold repair since shift paths carry
+# no functional setup: in route14's second round the decision stage's
+# d_task registers were left with 0.15 to 0.19 ns of hold, too little for
+# the three buffers that they lacked. The aim is repair's.
 proc skew_endpoints {round aim} {
     set ports [data_ports]
     # A search frees the path ends of the one before, so the endpoints and
@@ -366,18 +369,23 @@ proc skew_endpoints {round aim} {
             continue
         }
         set lack   [expr {$aim - $slack}]
-        set stages [expr {min(3, int(ceil($lack / 0.1)))}]
         set name   [$inst getName]
         set launch [lindex [find_timing_paths -from [pin_of $clock] -path_delay max -corner slow] 0]
         set outputs [expr {$launch eq "" ? 1e9 : [get_property $launch slack]}]
-        if {$outputs < 0.2 * $stages + 0.1} {
-            puts [format "eco useful skew: %s (%.3f ns) left, outputs %.3f ns" $name $slack $outputs]
-            continue
+        # A register's own loop through its enable multiplexer keeps its hold
+        # whatever its clock, so only other startpoints count
+        set own [get_full_name [pin_of $clock]]
+        set hold 1e9
+        foreach early [find_timing_paths -to [pin_of $iterm] -path_delay min -corner fast \
+                           -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+            if {[get_full_name [get_property $early startpoint]] ne $own} {
+                set hold [expr {min($hold, [get_property $early slack])}]
+            }
         }
-        set early [lindex [find_timing_paths -to [pin_of $iterm] -path_delay min -corner fast] 0]
-        set hold [expr {$early eq "" ? 1e9 : [get_property $early slack]}]
-        if {$hold < 0.06 * $stages + 0.1} {
-            puts [format "eco useful skew: %s (%.3f ns) left, hold %.3f ns at fast" $name $slack $hold]
+        set stages [expr {min(3, int(ceil($lack / 0.1)),
+                              int(floor(($outputs - 0.1) / 0.2)), int(floor(($hold - 0.1) / 0.06)))}]
+        if {$stages < 1} {
+            puts [format "eco useful skew: %s (%.3f ns) left, outputs %.3f ns, hold %.3f ns at fast" $name $slack $outputs $hold]
             continue
         }
         lassign [$inst getLocation] x y
