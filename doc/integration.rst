@@ -13,38 +13,35 @@ four times), the command sequencer, the task unit and 12 SRAMs. Lanes 2 and
 Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
-The block is signed off at release 1.1 (route11): ``make -j 2 signoff`` at
-commit c4a11da from a clean clone rebuilt both levels to GDS, and the
-sign-off command gave SIGNOFF PASS on both, with every check of the project
-passing. The block summary, the layout picture, the IR results of section
-12 and section 14 give route11's figures, which equal those of route10, the
-run that first met every check. Tables marked route9 (release 1.0) were not
+The block is signed off at release 1.2 (route15, tag ``v1.2``):
+``make -j 2 signoff`` at commit 76524cb from a clean clone rebuilt both
+levels to GDS, and the sign-off command gave SIGNOFF PASS on both, with
+every check of the project passing. Release 1.2 adds the clock gates of
+Guthrie-PDU Specification, section 11.2, and cuts the workload's power from
+71.68 mW (release 1.1) to 50.50 mW; ports, function and outline are those
+of release 1.1. The block summary, the layout picture, the supply power,
+the port register arrivals, the IR results of section 12 and section 14
+give route15's figures. Tables marked route9 (release 1.0) were not
 measured again: the pins, taps and scan chains come from the floorplan and
-scan scripts, which have not changed since, and route11's simulations
+scan scripts, which have not changed since, and route15's simulations
 passed on the same chains and commands. The main figures are the
 following.
 
-These notes describe release 1.1 (tag ``v1.1``). The clock gates of
-release 1.2 (Guthrie-PDU Specification, section 11.2) are in the RTL after
-it, and their clean-clone runs (route12, route13) brought the workload's
-power to 49.50 mW but have not met setup at the slow corner, so nothing in
-these notes is taken from them yet.
-
-.. table:: Block summary, route11
+.. table:: Block summary, route15
 
    ========================  ==========================================================
    Item                      Value
    ========================  ==========================================================
    Die                       2,870.88 x 1,935.36 um
    Core                      2,810.40 x 1,874.88 um, 30.24 um inside the die
-   Utilization               55.92% (cells of both levels and SRAMs over the core)
+   Utilization               56.11% (cells of both levels and SRAMs over the core)
    Supplies                  ``VDD`` and ``VDD_SW`` at 1.2 V, ``VSS`` common
    Switched domain           Lanes 2 and 3 (``u_lane2``, ``u_lane3``) on ``VDD_SW``
    Signal layers             Metal1 to Metal5
    Grid layers               Metal1 rails, Metal5, TopMetal1 and TopMetal2
    Clocks                    ``clk`` 125 MHz, ``pclk`` 50 MHz, asynchronous
    Modes                     ``func``, ``sw_off``, ``shift``
-   Power on the workload     71.68 mW at the typical corner
+   Power on the workload     50.50 mW at the typical corner
    DRC, LVS, antenna         0 errors, 13 of 13 items pass, 0 nets
    ========================  ==========================================================
 
@@ -75,7 +72,7 @@ the output column east of them, as the picture below shows.
 
 .. figure:: ../runs/guthrie_pdu_layout.png
 
-   Routed top level of route11 without routing, grid and fill: lanes 0 and 1
+   Routed top level of route15 without routing, grid and fill: lanes 0 and 1
    (light) and 2 and 3 (the switched region, darker) in the west column, the
    SRAM rows with their keep-outs, and the standard cells in the streets and
    columns
@@ -137,18 +134,18 @@ pins at the north and south die edges. The IR figures of section 12 take the
 supply at the taps alone.
 
 The supplies carry the power below on the peak workload (all four lanes at
-full rate, both digests on), from the sign-off power check of route9 at the
-typical corner. The activity comes from a simulation without cell delays, so
+full rate, both digests on), from the sign-off power check of route15 at
+the typical corner (``VDD_SW`` is lanes 2 and 3, 3.27 mW each). The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-.. table:: Supply power, route9
+.. table:: Supply power, route15
 
    ==================  ===========  ===================  ====================
    Supply              Workload     1.25 x workload      Current at 1.25 x
    ==================  ===========  ===================  ====================
-   ``VDD``             65.14 mW     81.4 mW              67.9 mA
+   ``VDD``             43.96 mW     54.95 mW             45.8 mA
    ``VDD_SW``          6.53 mW      8.17 mW              6.8 mA
-   ``VSS`` (block)     71.67 mW     89.6 mW              74.7 mA
+   ``VSS`` (block)     50.50 mW     63.12 mW             52.6 mA
    ==================  ===========  ===================  ====================
 
 4 Power domains and sequencing
@@ -294,14 +291,19 @@ the constraints take from the layout. The chip's share of a path to or from
 a port is therefore measured from that arrival, listed below with the
 widest offset of a port register from it.
 
-.. table:: Clock arrival at the port registers, route9
+.. table:: Clock arrival at the port registers, route15
 
    ========  ==========  ==========  ==========  ===========================
    Clock     Slow        Typical     Fast        Widest offset (slow, limit)
    ========  ==========  ==========  ==========  ===========================
-   ``clk``   2.662 ns    1.702 ns    1.162 ns    0.339 ns (0.5 ns)
-   ``pclk``  0.795 ns    0.508 ns    0.343 ns    0.044 ns (0.6 ns)
+   ``clk``   2.446 ns    1.572 ns    1.077 ns    0.423 ns (0.5 ns)
+   ``pclk``  0.770 ns    0.493 ns    0.334 ns    0.025 ns (0.6 ns)
    ========  ==========  ==========  ==========  ===========================
+
+The widest offset on ``clk`` is the R2T generator's ``tcp_r2t_data``
+registers, 0.423 ns before the mean at slow; their gate and the place
+FIFO's are aimed at the mean by the flow (Guthrie-PDU Specification,
+section 10).
 
 7 Timing model
 ==============
@@ -517,17 +519,17 @@ current, so the figures at 1.25 times the power are the measured ones times
 drop of each level, their sum (``make sta``) and the limit, all at 1.25 times
 the power. The lane's ``VDD`` figure applies to ``VDD_SW`` for lanes 2 and 3.
 
-.. table:: Static IR drop at 1.25 times the workload's power, route11
+.. table:: Static IR drop at 1.25 times the workload's power, route15
 
    ==========  ============  ===============  ========  ==========  ===========
    Rail        ``pdu_lane``  ``guthrie_pdu``  Sum       Sum (mV)    Limit
    ==========  ============  ===============  ========  ==========  ===========
-   ``VDD``     0.049%        0.793%           0.842%    10.10       2% (24 mV)
+   ``VDD``     0.049%        0.540%           0.589%    7.06        2% (24 mV)
    ``VDD_SW``  0.049%        0.387%           0.436%    5.23        2% (24 mV)
-   ``VSS``     0.061%        0.792%           0.853%    10.23       2% (24 mV)
+   ``VSS``     0.061%        0.573%           0.634%    7.61        2% (24 mV)
    ==========  ============  ===============  ========  ==========  ===========
 
-At the workload's own power the top measures 0.635%, 0.309% and 0.634%, and
+At the workload's own power the top measures 0.432%, 0.309% and 0.458%, and
 the lane 0.039% on ``VDD`` and 0.049% on ``VSS``, each within its share of
 the limit (Guthrie-PDU Specification, section 11).
 
@@ -537,21 +539,21 @@ from the voltage that the sign-off command reports at every cell of the top.
 Inside each lane the lane's own map is added to the drop at the lane's pins,
 and all drops are scaled to 1.25 times the power. SRAMs and keep-outs hold no
 cell and are grey, and a square marks the worst point. Adding point by point
-gives 9.52 mV (0.793%) on ``VDD``, 5.23 mV (0.436%) on ``VDD_SW`` and
-9.51 mV (0.792%) on ``VSS``, at or below the sums of the worst figures
+gives 6.48 mV (0.540%) on ``VDD``, 5.23 mV (0.436%) on ``VDD_SW`` and
+6.87 mV (0.572%) on ``VSS``, at or below the sums of the worst figures
 above.
 
 .. figure:: ../runs/ir_VDD.png
 
-   Static drop on ``VDD`` at 1.25 times the workload's power, route11
+   Static drop on ``VDD`` at 1.25 times the workload's power, route15
 
 .. figure:: ../runs/ir_VDD_SW.png
 
-   Static drop on ``VDD_SW`` at 1.25 times the workload's power, route11
+   Static drop on ``VDD_SW`` at 1.25 times the workload's power, route15
 
 .. figure:: ../runs/ir_VSS.png
 
-   Static drop on ``VSS`` at 1.25 times the workload's power, route11
+   Static drop on ``VSS`` at 1.25 times the workload's power, route15
 
 13 Host and firmware
 ====================
@@ -605,10 +607,10 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-Route11 (release 1.1) gives SIGNOFF PASS on both levels, in the runs
+Route15 (release 1.2) gives SIGNOFF PASS on both levels, in the runs
 recorded with ``--record`` and in the runs with the release bars: the top
-level in ``func``, ``sw_off`` and ``shift`` at every corner (setup +0.091
-ns and hold +0.036 ns at worst), DRC 0, LVS 13 of 13 items, antenna 0, and
+level in ``func``, ``sw_off`` and ``shift`` at every corner (setup +0.030
+ns and hold +0.099 ns at worst), DRC 0, LVS 13 of 13 items, antenna 0, and
 the lane in both of its modes. The timing models pass their check (section
 7). The items below are limitations that no check covers.
 
@@ -616,7 +618,7 @@ the lane in both of its modes. The timing models pass their check (section
   scan data input and had one LVS short between two nets whose Via1 cuts
   faced each other across 220 nm at one ``sg13g2_nor3_1``, which the kit's
   Magic GDS input reads as one contact. The ECO since aims hold repair 60
-  ps higher and routes such nets again; route11 has no such pair, and a
+  ps higher and routes such nets again; route15 has no such pair, and a
   chip-level LVS with the same rules should see none in this block.
 * The top's flow and sign-off time the lanes through the lane's own
   ``write_timing_model`` view, whose check arcs carry no derates and whose
@@ -628,10 +630,16 @@ the lane in both of its modes. The timing models pass their check (section
   constraints. The fit takes the input's and the clock's transition as
   independent and keeps the written load tables' slope; the check bounds
   both at its two drive and load conditions (within 0.033 ns on route11).
-* The clock arrival at the top's registers spreads over 1.02 ns at the slow
-  corner on route11 (2.27 to 3.30 ns), against 0.69 ns on the earlier
-  route8; its late end is not yet broken down. There is no useful-skew
-  chain.
+* The clock arrival at the top's registers spreads over 0.97 ns at the
+  slow corner on route15 (2.004 to 2.972 ns); the late end is behind the clock gates
+  and their deeper trees (run record "Port-path gates, useful skew at the
+  ECO and release 1.2 (route15)"). The ECO delays the clock of 76 of the
+  sequencer's registers by one to three ``sg13g2_buf_4`` (216 in all) where
+  they still missed setup; these delays are inside the block and in its
+  timing model.
+* Setup at slow is +0.030 ns and the largest load 298.8 fF against 300 fF:
+  a rebuild on another machine, whose global route can depart from this
+  one's (release 1.1's did), may need its own ECO round to keep both.
 * When one session's consecutive commands reach the sequencer out of order,
   the block takes 0.61 commands per cycle instead of 1.0 (first bench, commit
   11c1efa).

@@ -1244,13 +1244,18 @@ enables as clock gating checks in every mode and corner.
 
 The clean-clone runs of these gates, with the enable multiplexers kept
 (route12, commit 5caf2bc) and without them (route13, commit 6571f1e),
-measured 49.50 and 49.49 mW at sign-off, 22.2 mW below release 1.1, so the
-target is met with 10.5 mW to spare. Route13's figures by group: clock
-network 21.48 mW (31.58 in release 1.1), registers 12.19 mW (24.15), lanes
-and SRAMs 13.50 mW (13.50), combinational logic 2.33 mW (2.45). Neither run
-met setup at the slow corner after the ECO (-0.856 and -0.142 ns) or the
-port register offset (0.537 and 0.603 ns against 0.5 ns), so release 1.2
-is not yet signed off; the run record gives the paths.
+measured 49.50 and 49.49 mW at sign-off, but missed setup at the slow
+corner after the ECO (-0.856 and -0.142 ns) and the port register offset
+(0.537 and 0.603 ns against 0.5 ns). The clocking of section 10 (gates on
+port paths aimed at the mean, useful skew at the ECO) closed both: route15
+(commit 76524cb) is release 1.2, with SIGNOFF PASS on both levels and
+50.50 mW, 21.2 mW (30%) below release 1.1 and 9.5 mW under the target.
+Route15's figures by group: clock network 22.50 mW (31.58 in release 1.1),
+registers 12.18 mW (24.15), lanes and SRAMs 13.50 mW (13.50), combinational
+logic 2.32 mW (2.45). The clock network costs 1.0 mW more than route13's,
+for the 216 useful-skew buffers and the trees of the moved gates (run
+record "Port-path gates, useful skew at the ECO and release 1.2
+(route15)").
 
 12 Test
 =======

@@ -90,3 +90,11 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-25-clock-gating (route13 round 2),eco,-0.142,-1.346,0.022,0,,3431974
 2026-12-25-clock-gating (route12),final,-0.856,,-0.017,0,,3456156
 2026-12-25-clock-gating (route13),final,-0.142,-1.346,0.022,0,0,3431974
+2026-12-25-release-1-2 (route14 detailed route),detail_route,-0.601,-23.907,-0.065,0,0,
+2026-12-25-release-1-2 (route14 round 1),eco,-0.339,-1.179,-0.000,0,,
+2026-12-25-release-1-2 (route14 round 2),eco,-0.131,-1.162,0.072,0,,
+2026-12-25-release-1-2 (route15 detailed route),detail_route,-0.601,-23.907,-0.065,0,0,
+2026-12-25-release-1-2 (route15 round 1),eco,-0.341,-0.842,-0.001,0,,3432181
+2026-12-25-release-1-2 (route15 round 2),eco,0.015,0.000,0.076,0,,3435401
+2026-12-25-release-1-2 (route15 round 3),eco,0.030,0.000,0.099,0,,3437384
+2026-12-25-release-1-2 (route15),final,0.030,0.000,0.099,0,0,3437384

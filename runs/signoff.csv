@@ -1,19 +1,19 @@
 name,figure,value
 guthrie_pdu,bench_commands_per_cycle,1
 guthrie_pdu,bench_decision_cycles,8
-guthrie_pdu,cell_area_um2,1.10899e+06
+guthrie_pdu,cell_area_um2,1.11916e+06
 guthrie_pdu,core_area_um2,5.26916e+06
 guthrie_pdu,die_area_um2,5.55619e+06
 guthrie_pdu,excepted_endpoints,1636
 guthrie_pdu,exceptions,13
-guthrie_pdu,hold_slack_ns,0.036322
+guthrie_pdu,hold_slack_ns,0.099401
 guthrie_pdu,max_delays_ns,8
 guthrie_pdu,period_ns,8
-guthrie_pdu,power_mw,71.6797
-guthrie_pdu,setup_slack_ns,0.091006
-guthrie_pdu,synth_cells,53085
-guthrie_pdu,timed_endpoints,58888
-guthrie_pdu,wire_length_um,5.75029e+06
+guthrie_pdu,power_mw,50.4958
+guthrie_pdu,setup_slack_ns,0.029632
+guthrie_pdu,synth_cells,48735
+guthrie_pdu,timed_endpoints,59014
+guthrie_pdu,wire_length_um,5.68168e+06
 pdu_lane,bench_commands_per_cycle,1
 pdu_lane,bench_decision_cycles,8
 pdu_lane,cell_area_um2,89275.7
