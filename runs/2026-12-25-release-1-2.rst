@@ -194,7 +194,10 @@ Sign-off
    ==================================  ==========================================
 
 The lane gave SIGNOFF PASS in both runs (26 and 27 passed) with release
-1.1's figures. The port register offset is now at the early
+1.1's figures, and the top's run with the release bars gave SIGNOFF PASS
+(30 passed) on the figures just recorded. Every status file of the run
+(both levels, both runs, the project checks) reads 0, and make ended at
+12:16 with no failed target, 3 h 02 min after it began. The port register offset is now at the early
 end: ``tcp_r2t_data[40]`` arrives 0.423 ns before the mean (2.023 against
 2.446 ns), after the port-gate step moved the beat gate earlier in round 2.
 

@@ -24,12 +24,13 @@ limitations that no sign-off check or target covers.
 Release 1.2 cuts the workload's power from 71.68 to 50.50 mW with every
 figure that release 1.1 meets held. Route15 is `make -j 2 signoff` in a
 clean clone of 76524cb with an empty build folder and an empty HOME, begun
-at 09:14 and run once without a stop.
+at 09:14 and ended at 12:16 with no failed target (3 h 02 min),
+run once without a stop.
 
 | Level | Recorded run | Release run |
 |---|---|---|
 | `pdu_lane` | SIGNOFF PASS (26 passed) | SIGNOFF PASS (27 passed) |
-| `guthrie_pdu` | SIGNOFF PASS (29 passed) | running |
+| `guthrie_pdu` | SIGNOFF PASS (29 passed) | SIGNOFF PASS (30 passed) |
 
 What changed from release 1.1:
 - RTL (219a7bd, 0ea6b55, 6571f1e): 42 clock gates through `clock_gate` on
