@@ -13,6 +13,7 @@ all: bench
 
 include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/sim.mk
 include scripts/sta.mk
 include scripts/views.mk
@@ -22,13 +23,18 @@ include scripts/power.mk
 # Function
 # ----------------------------------------------------------------------------
 
-bench:
-	for level in $(LEVELS); do \
+bench: eco-source
+	for level in $(LEVELS) guthrie_pdu_eco; do \
 	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/bench_$$level || exit 1; \
 	done
 
-mutants:
-	for level in $(LEVELS); do \
+# The top's RTL is frozen at release 1.2, so CI takes the mutants and
+# coverage of the lane and of the patched top; make signoff runs the frozen
+# top's as well
+MUTANT_LEVELS ?= pdu_lane guthrie_pdu_eco
+
+mutants: eco-source
+	for level in $(MUTANT_LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only mutants,coverage -j 6 --out build/signoff/mutants_$$level || exit 1; \
 	done
 
@@ -36,7 +42,7 @@ mutants:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants ci-flow views-fit-selftest power-selftest
+ci: bench mutants ci-flow eco-early views-fit-selftest power-selftest
 
 clean:
 	rm -rf build/*

@@ -380,3 +380,90 @@ match, and a configuration read of the control word. No fault was found.
 The reading was by hand and assumed, without reading it, that the arbiter
 never issues a command in the cycle of a drain grant. The bench runs on the
 same RTL are listed in the run record "Sequencer decision stage rework".
+
+4 Findings on the release 1.3 change
+====================================
+
+The release 1.3 change (Guthrie-PDU Specification, section 14) was read
+against the requirements, the frozen design's specification, interface and
+RTL, and the sign-off command's frozen-layout check, by one reader with no
+part in it, who worked cases through it. The F rule itself gave the frozen
+design's outcome for every correct initiator case worked: normal and
+partial bursts, the PDU that reaches EDTL, bursts of 2^18 bytes, an R2T end
+across the 2^18 wrap, zero-length and over-long PDUs and a burst completed
+by the slot ahead. The faults were in where the change lands and in the ECO
+method. No requirement was eased.
+
+.. list-table:: Findings DR-24 to DR-28
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-24
+     - F was carried through Fetch, Check and Decide but not Access. The
+       locator loads those stages on consecutive edges, so with 64-byte
+       Data-Out PDUs of one task back to back (EDTL 2,048), PDU 31 (F = 0)
+       was checked against PDU 32's F = 1 and failed with cause 8, PDU 32
+       then failed with cause 6 and the task never closed.
+     - Serious
+     - F passes every stage, Fetch, Access, Check and Decide, beside the
+       other descriptor fields.
+     - ``final`` (back-to-back PDUs of one task with F on the last of each
+       burst, and a wrong F right behind a burst-completing PDU)
+     - planned
+   * - DR-25
+     - New clamp gates for bit 1 in the always-on strip west of the lanes
+       would add over 1 mm of wire round lane 3 to the lane-to-slot path,
+       whose long-path budget allows one gate. The clamps are kept
+       instances, so their bit-1 AND gates already stand in the arbiter
+       column with unloaded outputs.
+     - Serious
+     - The patch loads the existing bit-1 clamp outputs and adds no clamp
+       gate.
+     - domain-off simulation of the patched final netlist, ``slack`` at slow
+       on the lane-to-slot paths
+     - planned
+   * - DR-26
+     - Sweeping every dead gate also removed base cells outside the patch
+       (the bit-0 clamp gates, dead since release 1.0), which the frozen
+       placement check counts, and a committed list of exceptions cannot
+       name cells whose names differ between rebuilds.
+     - Serious
+     - Only the patch's own cells are removed (the tie cell on
+       ``dma_place_data[3]``). The exceptions come from the ECO run's own
+       record of the database it patched.
+     - ``frozen`` in the ECO's sign-off of a clean ``make signoff``
+     - planned
+   * - DR-27
+     - A rebuild elsewhere can start at +0.015 ns on unchanged paths, below
+       the ECO goal of 0.03 ns, so repair at that goal would resize base
+       cells, whose legalization moves them, and the release 1.2 ECO round
+       adds clock slew buffers, moves port-path gates and adds useful-skew
+       buffers. Each breaks the placement or clock-tree keep.
+     - Serious
+     - No base cell is resized or moved, none of the release 1.2 ECO's clock
+       steps runs, and paths through the patch are held to 0.03 ns of setup
+       and 0.01 ns of hold while unchanged paths keep the base's slack.
+     - ``frozen`` (placement and clock tree), ``slack`` in every mode and
+       corner
+     - planned
+   * - DR-28
+     - Smaller points: the frozen table takes one reason for its list; the
+       ECO's configuration must not carry the base's constant-output
+       allowance for ``dma_place_data[3]``; the revision lands in the
+       configuration bridge's read-data cone; a cells-added bound from the
+       net synthesized difference would be exceeded by copied logic; the
+       placement FIFO has no output register apart from entry 0; new nets
+       from lane pins need the diodes that the base gives lane-driven gates;
+       a clock leaf at the fanout limit of 8 cannot take a new sink.
+     - Minor
+     - Each is followed as stated (Guthrie-PDU Specification, section 14).
+     - ``structure``, ``frozen``, ``electrical`` and ``goals`` in the ECO's
+       sign-off, the run record's list of the patch
+     - planned
+

@@ -221,7 +221,16 @@ the following.
    5      ITT differs from the task's
    6      Buffer offset differs from the next expected offset
    7      The PDU ends beyond the open R2T, or no R2T is open
+   8      F is set on a PDU that ends short of the open R2T's end, or
+          clear on one that ends at it (the PDU that reaches EDTL
+          included)
    =====  ===============================================================
+
+Cause 8 exists from functional revision 0x01 (ID bits 7:0). Release 1.2,
+revision 0x00, never sets CAUSE bit 3. Firmware that meets cause 8 should
+treat it as an initiator protocol error on the task, as it does causes 6 and
+7: the PDU's data is not placed and the task's progress is unchanged, so the
+initiator's recovery (or an abort and a table 12 close) follows.
 
 3.3 R2T
 -------
@@ -260,7 +269,7 @@ nothing.
    =======  ==================  ======  ========================================================
    Address  Name                Access  Description
    =======  ==================  ======  ========================================================
-   0x000    ID                  RO      0x4750_0100
+   0x000    ID                  RO      0x4750_0101, bits 7:0 the functional revision (below)
    0x010    POWER_STATUS        RO      Bit 0 clamp enabled, bit 1 switched reset, bit 2 switched idle
    0x100    LANE0_CONTROL       RW      Lane 0 control (below)
    0x104    LANE0_STATUS        RO      Lane 0 status (below)

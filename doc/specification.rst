@@ -351,10 +351,24 @@ The locator reads the task named by a data descriptor's TTT through port A
 and checks, in this order, the data digest, unsolicited data (TTT
 0xFFFFFFFF, since InitialR2T=Yes and ImmediateData=No), that the index is open
 with a matching generation, the session, the ITT, that the buffer offset
-equals progress, and that the PDU ends inside the open R2T. The first failing
-check gives the error cause (Guthrie-PDU Interface, section 3.2). A PDU that
-passes gives a placement request and adds its length to progress. A PDU that
-fails gives a placement request marked as an error and changes no task state.
+equals progress, that the PDU ends inside the open R2T, and (from release
+1.3) that its F bit is set exactly when it ends at the open R2T's end. The
+first failing check gives the error cause (Guthrie-PDU Interface, section
+3.2). A PDU that passes gives a placement request and adds its length to
+progress. A PDU that fails gives a placement request marked as an error and
+changes no task state.
+
+F marks the last Data-Out PDU of the sequence that answers an R2T
+(Internet Small Computer System Interface (iSCSI) Protocol (Consolidated),
+RFC 7143, section 11.7.1), and every Data-Out PDU here answers an R2T. A PDU
+that ends at the open R2T's end, the PDU that reaches EDTL included, must
+carry F = 1, and a PDU that ends short of it must carry F = 0. A PDU that
+breaks this, and passes the seven checks before it, fails with cause 8. F
+is bit 1 of the data descriptor and passes the Fetch, Access, Check and
+Decide stages beside the other descriptor fields, so back-to-back slots
+keep their own F. At Decide it is compared with the registered burst-end
+compares (the PDU fills the R2T, or it reaches EDTL), which are the same
+terms that complete the burst or close the task.
 
 A passing PDU that reaches EDTL carries LAST and closes the task. The index
 returns to the sequencer, the pending bit is cleared and the session's count
@@ -1362,3 +1376,129 @@ below.
    ``check_floorplan``             Utilization, keep-outs, pin sides, macro orientation,
                                    chains and routing layers of the placed design, in CI
    ==============================  ===========================================================
+
+14 Release 1.3 ECO
+==================
+
+Release 1.3 adds the F check of section 3.4 (error cause 8) and reads
+0x4750_0101 from the ID register, whose low byte is the functional revision.
+Ports, pins and their order, clocks, modes, the lane partition, decision
+latency and throughput are those of release 1.2. The change is made as an
+ECO on release 1.2's routed top (commit 76524cb), which ``make`` rebuilds
+from the frozen RTL and scripts. The RTL and testbench changes are patches
+in ``eco/``, which ``make`` applies to a copy under ``build/``.
+
+14.1 What the layout lacks
+--------------------------
+
+The F bit leaves every lane on ``desc_data[1]``, but no unit of release 1.2
+reads it, so synthesis removed its path. The synthesized and routed
+netlists of release 1.2 were read for what remains.
+
+.. table:: Release 1.2 netlist on the F and CAUSE bit 3 path
+
+   ============================================  =====================================================
+   Item                                          In the release 1.2 netlist
+   ============================================  =====================================================
+   Lane 0 and 1 ``desc_data[1]`` pins            On nets without a load
+   Lane 2 and 3 clamps, bit 1                    AND gates kept in ``u_clamp2`` and ``u_clamp3``,
+                                                 outputs without a load
+   Arbiter grant multiplexer and slot bit 1      Removed
+   Locator F registers                           None
+   CAUSE bit 3, update register to FIFO entries  Removed (the locator's cause never exceeds 7)
+   ``dma_place_data[3]``                         Held low by one tie cell
+   ============================================  =====================================================
+
+Synthesis of the patched RTL with the frozen settings gives exactly ten
+registers more than release 1.2 (8,316 against 8,306), the ones listed in
+section 14.2. Two register names differ from release 1.2 without a change
+of function: bit 0 of the bridge's read data is now inferred with a
+synchronous set in place of a reset, and the merged pair of equal
+collision registers of the ITT and EDTL banks keeps the ITT bank's name.
+
+14.2 The patch
+--------------
+
+The patch adds the following registers. Each takes the master, reset tie
+and scan enable of the register beside it, a clock leaf of that register's
+clock (gated or not) with room under the fanout limit of 8, and a place in
+that register's scan chain just ahead of it, so the chains of the core
+clock grow by the number of new registers in them and stay within one
+power domain.
+
+.. table:: New registers
+
+   ============================================  ==========================  ================================
+   Register                                      Beside                      Function
+   ============================================  ==========================  ================================
+   ``u_arbiter.slot_desc[1]``                    ``u_arbiter.slot_desc[2]``  Slot F, the granted lane's bit 1
+   ``u_tasks.u_locator.fetch_final``             ``fetch_length[0]``         F at Fetch
+   ``u_tasks.u_locator.access_final``            ``access_length[0]``        F at Access
+   ``u_tasks.u_locator.check_final``             ``check_length[0]``         F at Check
+   ``u_tasks.u_locator.decide_final``            ``decide_failed``           F at Decide
+   ``u_tasks.u_locator.update_request_word[3]``  ``update_request_word[2]``  CAUSE bit 3 at Update
+   ``u_tasks.u_place_fifo.entry[N].stored[3]``   ``entry[N].stored[2]``      CAUSE bit 3 in entry N (0 to 3)
+   ============================================  ==========================  ================================
+
+The logic is inserted at named nets, found by register, port and net
+names, because instance names of the repair steps differ between
+rebuilds.
+
+* The arbiter's bit-1 multiplexer is a copy of bit 2's gates, with the
+  lanes' bit-1 nets (the pins of lanes 0 and 1, the clamp outputs of lanes
+  2 and 3) in place of bit 2's, sharing bit 2's grant and enable nets.
+* At Decide, F is compared with the registered burst-end compares, F xor
+  (``decide_fills`` or ``decide_last``). The result gates the pass term
+  where it is formed, ahead of its buffers, which holds back progress,
+  burst completion, LAST and the close. It is ORed into the error bit,
+  and CAUSE bit 3 is set when it is the only failing check. These are
+  exactly the functions of the patched RTL, since the error bit is the OR
+  of causes 1 to 7.
+* Each FIFO entry's bit-3 logic is a copy of its bit-2 gates, and the
+  output buffer of ``dma_place_data[2]`` is copied to drive
+  ``dma_place_data[3]``, whose tie cell is removed.
+* Read data bit 0 of the configuration bridge is ORed with the ID
+  register's address decode, ten address bits all zero.
+* A new load on a net already at the fanout limit is taken from the input
+  of the buffer that drives that net, which carries the same signal.
+* The gates that the pins of lanes 0 and 1 now drive get an antenna diode
+  each, as the base flow gives every lane-driven gate, because the lane's
+  abstract has no antenna figures.
+
+No other cell is removed: the bit-0 clamp gates and the other dead cells
+of release 1.2 stay. The planned patch is 39 cells: 10 registers, 17
+copied gates (6 for the slot bit, 10 for the FIFO entries, 1 output
+buffer), 5 gates of the F check, 5 of the revision and 2 diodes. The
+sign-off goal on ``cells_added`` is at most 49, the planned cells plus
+one repair cell (a diode or a buffer) for each new register's nets.
+
+14.3 Placement, routing and repair
+----------------------------------
+
+The new cells are placed beside the cells they copy or join and legalized
+with every cell of release 1.2 locked. The fill is removed for the
+legalization and placed again after routing. Nets whose pins changed lose
+their wiring, are routed globally and then in detail, and a changed net
+that breaks the antenna rule gets a diode beside the marked gate and is
+routed again. No cell of release 1.2 is resized, buffered or moved, and
+none of release 1.2's ECO clock steps (clock slew buffers, port-path gate
+moves, useful skew) runs. Paths through the patch must keep 0.03 ns of
+setup and 0.01 ns of hold in every mode and corner, the margins of
+release 1.2's ECO; unchanged paths keep the slack of the rebuilt base.
+
+14.4 Sign-off of the ECO
+------------------------
+
+The ECO has its own ``signoff`` configuration, with the top's limits, the
+patched RTL, testbench and synthesis, and a frozen-layout table. It starts
+from the rebuilt base database of the same ``make`` and keeps the ports,
+pins, pin order, outline, placement and clock tree, and the TopMetal1 and
+TopMetal2 layers, which carry only the grid. Its exceptions are the cells
+that the patch removes and the new clock sinks, under one reason. Their
+names can differ between rebuilds, so the ECO's route stage writes them
+for the database it patched, and ``make signoff`` hands that record to
+the run; the committed copy is the release run's. The constant-output
+allowance for ``dma_place_data[3]`` stays in the base configuration only.
+The goals are power at most 60.0 mW, kept from release 1.2, and cells
+added at most 49. The configurations of ``pdu_lane`` and ``guthrie_pdu``
+stay and must still pass on the rebuilt databases.

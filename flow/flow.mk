@@ -33,7 +33,8 @@ LANE_FINAL  = $(LANE_DIR)/final.odb $(LANE_DIR)/final.v $(LANE_DIR)/final.gds \
 LANE_ROUTED_GOALS = flow lane-final lane-signoff signoff top-cts top-global-route \
                     top-detail-route top-eco top-final top-picture \
                     signoff-lane-run signoff-top-run signoff-lane-release \
-                    signoff-top-release signoff-checks
+                    signoff-top-release signoff-checks eco-patch eco-route eco-final \
+                    signoff-eco-run signoff-eco-release views views-check
 LANE_VIEW_STAGE  ?= $(if $(or $(filter $(LANE_ROUTED_GOALS),$(MAKECMDGOALS)),$(wildcard $(LANE_DIR)/final.odb)),final,detail_place)
 
 TOP_RTL     = $(wildcard rtl/*.v)
@@ -254,14 +255,15 @@ ci-flow: lane-check top-check check-floorplan lane-early top-early cut-spacing-s
 
 flow: lane-timing lane-final top-timing check-floorplan-detail top-final
 
-# Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks on the final netlists. Its misses are the
-# closure work, so every part runs and the target fails at the end. The
-# sign-off command writes its figures to runs/signoff.csv in one run
-# (SIGNOFF_RECORD) and applies the release bars, which compare the figures
-# with that record, in a run of its own. With make -j 2, the lane's runs go
-# on beside the top's flow, and the top's release run beside sim and sta;
-# the top's runs read the lane's recorded run, so they follow it.
+# Every level from a clean checkout to GDS, the ECO included, the sign-off
+# command on each, and the project's own checks on the final netlists,
+# which are the ECO's. Its misses are the closure work, so every part runs
+# and the target fails at the end. The sign-off command writes its figures
+# to runs/signoff.csv in one run (SIGNOFF_RECORD) and applies the release
+# bars, which compare the figures with that record, in a run of its own.
+# With make -j 2, the lane's runs go on beside the top's flow, and the
+# base top's runs beside the ECO's stages; the top's runs read the lane's
+# recorded run, so they follow it.
 TOP_SIGNOFF_DIR ?= build/signoff/guthrie_pdu
 SIGNOFF_RECORD  ?= --record
 SIGNOFF_CORES   ?= 8
@@ -273,7 +275,7 @@ signoff-lane-run: lane-final $(LANE_VIEWS)
 	$(SIGNOFF) run signoff/pdu_lane.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(LANE_SIGNOFF_DIR); \
 	    echo $$? > build/signoff/pdu_lane.status
 
-signoff-top-run: top-final views signoff-lane-run
+signoff-top-run: top-final signoff-lane-run
 	$(SIGNOFF) run signoff/guthrie_pdu.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF_DIR); \
 	    echo $$? > build/signoff/guthrie_pdu.status
 
@@ -285,19 +287,19 @@ signoff-top-release: signoff-top-run
 	$(SIGNOFF) run signoff/guthrie_pdu.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release_guthrie_pdu; \
 	    echo $$? > build/signoff/release_guthrie_pdu.status
 
-signoff-checks: signoff-top-run
+signoff-checks: signoff-eco-run
 	status=0; \
 	$(MAKE) -j 1 --no-print-directory -k views-check views-check-selftest || status=1; \
 	$(MAKE) -j 1 --no-print-directory -k sim sta \
-	    SIM_LANE_DB=$(LANE_DIR)/final.odb SIM_TOP_DB=$(TOP_DIR)/final.odb \
-	    STA_LANE_FILES=$(LANE_SIGNOFF_DIR) STA_TOP_FILES=$(TOP_SIGNOFF_DIR) \
-	    STA_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) STA_TOP_SIGNOFF=$(TOP_SIGNOFF_DIR) \
-	    STA_LANE_DATABASE=$(LANE_DIR)/final.odb STA_TOP_DATABASE=$(TOP_DIR)/final.odb || status=1; \
+	    SIM_LANE_DB=$(LANE_DIR)/final.odb SIM_TOP_DB=$(ECO_DIR)/final.odb \
+	    STA_LANE_FILES=$(LANE_SIGNOFF_DIR) STA_TOP_FILES=$(ECO_SIGNOFF_DIR) \
+	    STA_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) STA_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) \
+	    STA_LANE_DATABASE=$(LANE_DIR)/final.odb STA_TOP_DATABASE=$(ECO_DIR)/final.odb || status=1; \
 	echo $$status > build/signoff/checks.status
 
-signoff: signoff-lane-release signoff-top-release signoff-checks
+signoff: signoff-lane-release signoff-top-release signoff-eco-release signoff-checks
 	@status=0; \
-	for run in pdu_lane guthrie_pdu release_pdu_lane release_guthrie_pdu checks; do \
+	for run in pdu_lane guthrie_pdu guthrie_pdu_eco release_pdu_lane release_guthrie_pdu release_guthrie_pdu_eco checks; do \
 	    [ "$$(cat build/signoff/$$run.status)" = 0 ] || { echo "signoff: $$run did not pass"; status=1; }; \
 	done; \
 	exit $$status
