@@ -59,7 +59,7 @@ module pdu_source (
     endfunction
 
     // ------------------------------------------------------------------------
-    // SCSI Command PDU without data segment, queued as beats
+    // PDUs queued as beats
     // ------------------------------------------------------------------------
 
     task push;
@@ -72,26 +72,35 @@ module pdu_source (
         end
     endtask
 
+    function [31:0] swap;
+        input [31:0] value;
+        begin
+            swap = {value[7:0], value[15:8], value[23:16], value[31:24]};
+        end
+    endfunction
+
+    // SCSI Command without data segment, a READ(10) or a WRITE(10)
     task send_command;
         input [7:0]  tag;
         input [31:0] cmdsn;
         input [31:0] itt;
         input [31:0] edtl;
+        input        write;
         input        header_digest;
         reg   [31:0] bhs [0:11];
         reg   [31:0] crc;
         integer      index;
         begin
             // Bytes 0 to 3: opcode, F R W ATTR, reserved
-            bhs[0]  = {8'h00, 8'h00, 8'hC1, 8'h01};
+            bhs[0]  = {8'h00, 8'h00, write ? 8'hA1 : 8'hC1, 8'h01};
             bhs[1]  = 32'd0;
             bhs[2]  = 32'd0;
             bhs[3]  = 32'd0;
-            bhs[4]  = {itt[7:0], itt[15:8], itt[23:16], itt[31:24]};
-            bhs[5]  = {edtl[7:0], edtl[15:8], edtl[23:16], edtl[31:24]};
-            bhs[6]  = {cmdsn[7:0], cmdsn[15:8], cmdsn[23:16], cmdsn[31:24]};
+            bhs[4]  = swap(itt);
+            bhs[5]  = swap(edtl);
+            bhs[6]  = swap(cmdsn);
             bhs[7]  = 32'h0100_0000;
-            bhs[8]  = {8'h00, 8'h00, 8'h00, 8'h28};
+            bhs[8]  = {8'h00, 8'h00, 8'h00, write ? 8'h2A : 8'h28};
             bhs[9]  = {cmdsn[7:0], itt[7:0], 8'h00, 8'h00};
             bhs[10] = 32'h0008_0000;
             bhs[11] = 32'd0;
@@ -102,6 +111,60 @@ module pdu_source (
                 crc = crc_word(crc, bhs[index]);
             end
             if (header_digest) begin
+                push(~crc, tag);
+            end
+        end
+    endtask
+
+    // SCSI Data-Out with a counting data pattern
+    task send_data_out;
+        input [7:0]  tag;
+        input [31:0] itt;
+        input [31:0] ttt;
+        input [31:0] offset;
+        input [23:0] length;
+        input [31:0] data_sn;
+        input        final_bit;
+        input        header_digest;
+        input        data_digest;
+        reg   [31:0] bhs [0:11];
+        reg   [31:0] crc;
+        reg   [31:0] word;
+        integer      index;
+        begin
+            bhs[0]  = {8'h00, 8'h00, final_bit ? 8'h80 : 8'h00, 8'h05};
+            bhs[1]  = {length[7:0], length[15:8], length[23:16], 8'h00};
+            bhs[2]  = 32'd0;
+            bhs[3]  = 32'd0;
+            bhs[4]  = swap(itt);
+            bhs[5]  = swap(ttt);
+            bhs[6]  = 32'd0;
+            bhs[7]  = 32'd0;
+            bhs[8]  = 32'd0;
+            bhs[9]  = swap(data_sn);
+            bhs[10] = swap(offset);
+            bhs[11] = 32'd0;
+
+            crc = 32'hFFFF_FFFF;
+            for (index = 0; index < 12; index = index + 1) begin
+                push(bhs[index], tag);
+                crc = crc_word(crc, bhs[index]);
+            end
+            if (header_digest) begin
+                push(~crc, tag);
+            end
+
+            // Data segment, padded to whole words
+            crc = 32'hFFFF_FFFF;
+            for (index = 0; index < (length + 3) / 4; index = index + 1) begin
+                word = {itt[7:0], offset[7:0] + index[7:0], index[15:0]};
+                if (4 * index + 4 > length) begin
+                    word = word & ~(32'hFFFF_FFFF << (8 * (length % 4)));
+                end
+                push(word, tag);
+                crc = crc_word(crc, word);
+            end
+            if (data_digest && length != 0) begin
                 push(~crc, tag);
             end
         end
