@@ -1482,9 +1482,15 @@ their wiring, are routed globally and then in detail, and a changed net
 that breaks the antenna rule gets a diode beside the marked gate and is
 routed again. No cell of release 1.2 is resized, buffered or moved, and
 none of release 1.2's ECO clock steps (clock slew buffers, port-path gate
-moves, useful skew) runs. Paths through the patch must keep 0.03 ns of
-setup and 0.01 ns of hold in every mode and corner, the margins of
-release 1.2's ECO; unchanged paths keep the slack of the rebuilt base.
+moves, useful skew) runs. The patch has no repair step of its own.
+Paths through the patch must keep 0.03 ns of setup and 0.01 ns of hold
+in every mode, the margins of release 1.2's ECO; unchanged paths keep the
+slack of the rebuilt base. The route stage extracts the routed database
+as the final stage does, times every path through a pin of a new cell in
+``func``, ``sw_off`` and ``shift`` at the slow and fast corners, and stops
+when one of them misses its margin. It also stops when a cell of release
+1.2 other than the removed tie cell is gone, resized or moved, so that
+the frozen exceptions can hold only what the patch meant.
 
 14.4 Sign-off of the ECO
 ------------------------

@@ -63,7 +63,7 @@ $(eval $(call stage,ECO_FLOW_RUN,$(ECO_DIR),patch,flow/guthrie_pdu_eco/patch.tcl
 
 .PHONY: eco-patch
 eco-patch: $(ECO_DIR)/patch.odb
-$(eval $(call stage,ECO_ROUTE_RUN,$(ECO_DIR),route,flow/guthrie_pdu_eco/route.tcl,$(ECO_DIR)/patch.odb $(ECO_INPUTS)))
+$(eval $(call stage,ECO_ROUTE_RUN,$(ECO_DIR),route,flow/guthrie_pdu_eco/route.tcl,$(ECO_DIR)/patch.odb flow/guthrie_pdu_eco/patch_timing.tcl $(ECO_INPUTS)))
 
 .PHONY: eco-route
 eco-route: $(ECO_DIR)/route.odb

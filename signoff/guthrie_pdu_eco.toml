@@ -41,11 +41,11 @@ sources.VSS = [["TopMetal2", 240.00, 15.00], ["TopMetal2", 358.86, 1920.36], ["T
 figure = "power_mw"
 max    = 60.0
 
-# The planned patch's cells with room for the timing repair of its own
-# cells (Guthrie-PDU Specification, section 14.3)
+# The planned patch's 39 cells and one repair cell (a diode or a buffer)
+# for each new register's nets (Guthrie-PDU Specification, section 14.2)
 [[goal]]
 figure = "cells_added"
-max    = 60
+max    = 49
 
 # ---------------------------------------------------------------------------
 # Files
