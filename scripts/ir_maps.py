@@ -49,7 +49,8 @@ def read_report(folder, level):
         fail(f"no sign-off report at {path}")
     with open(path) as stream:
         report = json.load(stream)
-    if report.get("name") != level:
+    # The top's figures come from its own run or from its ECO's
+    if report.get("name") not in (level, level + "_eco"):
         fail(f"{path} reports {report.get('name')}, not {level}")
     figures = report.get("figures", {})
     for key in ("die_width_um", "die_height_um"):

@@ -167,7 +167,7 @@ module reset_tb;
             errors = errors + 1;
         end
 
-        // ID register
+        // ID register, functional revision 0x01 of the release 1.3 ECO
         @(negedge pclk);
         apb_paddr = 12'h000;
         apb_psel = 1'b1;
@@ -179,7 +179,7 @@ module reset_tb;
             wait_cycles = wait_cycles + 1;
             @(posedge pclk);
         end
-        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h4750_0100) begin
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h4750_0101) begin
             $display("ID read: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata);
             errors = errors + 1;
         end

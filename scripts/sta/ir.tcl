@@ -35,7 +35,8 @@ foreach {level folder} [list pdu_lane $::env(STA_LANE_SIGNOFF) guthrie_pdu $::en
     set stream [open $path]
     set report [json::json2dict [read $stream]]
     close $stream
-    if {[dict get $report name] ne $level} {
+    # The top's figures come from its own run or from its ECO's
+    if {[dict get $report name] ni [list $level ${level}_eco]} {
         puts "sta ir: FAIL, $path reports [dict get $report name], not $level"
         exit 1
     }
