@@ -13,35 +13,48 @@ four times), the command sequencer, the task unit and 12 SRAMs. Lanes 2 and
 Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
-The block is signed off at release 1.2 (route15, tag ``v1.2``):
-``make -j 2 signoff`` at commit 76524cb from a clean clone rebuilt both
-levels to GDS, and the sign-off command gave SIGNOFF PASS on both, with
-every check of the project passing. Release 1.2 adds the clock gates of
-Guthrie-PDU Specification, section 11.2, and cuts the workload's power from
-71.68 mW (release 1.1) to 50.50 mW; ports, function and outline are those
-of release 1.1. The block summary, the layout picture, the supply power,
-the port register arrivals, the IR results of section 12 and section 14
-give route15's figures. Tables marked route9 (release 1.0) were not
-measured again: the pins, taps and scan chains come from the floorplan and
-scan scripts, which have not changed since, and route15's simulations
-passed on the same chains and commands. The main figures are the
-following.
+The block is signed off at release 1.3 (route16, tag ``v1.3``). Release
+1.3 is release 1.2 (route15, tag ``v1.2``) with the Data-Out F check
+(error cause 8) and the ID register's functional revision 0x01, made as an
+ECO on release 1.2's routed top (Guthrie-PDU Specification, section 14):
+ten registers, 27 gates and three antenna diodes added, one tie cell
+removed, every other cell and the clock tree in place. ``make -j 3 signoff`` from a clean clone
+rebuilt release 1.2 and the ECO, and the sign-off command gave SIGNOFF
+PASS on the lane, on release 1.2's top and on the ECO's top, with every
+check of the project passing on the ECO's final netlists. What chip
+integration sees of the change is the following.
 
-.. table:: Block summary, route15
+* Pins, pin order, the LEF abstract, the outline, the supply taps, the
+  power intent and the clocks are those of release 1.2.
+* The GDS, the netlists, the SPEF and the timing models are new: the ECO's
+  cells and their routes. The views of ``make views`` are the ECO's.
+* The ID register reads 0x4750_0101, and placement requests can carry
+  CAUSE 8 (section 13).
+* Scan chain 22 is ten flops longer (section 9).
+
+The block summary, the layout picture and the IR results of section 12
+give route16's figures, and the supply power, the port register arrivals
+and section 14 those of route15 where the ECO does not change them. Tables
+marked route9 (release 1.0) were not measured again: the pins, taps and
+scan chains come from the floorplan and scan scripts, which have not
+changed since, and route16's simulations passed on the same chains and
+commands. The main figures are the following.
+
+.. table:: Block summary, route16
 
    ========================  ==========================================================
    Item                      Value
    ========================  ==========================================================
    Die                       2,870.88 x 1,935.36 um
    Core                      2,810.40 x 1,874.88 um, 30.24 um inside the die
-   Utilization               56.11% (cells of both levels and SRAMs over the core)
+   Utilization               56.13% (cells of both levels and SRAMs over the core)
    Supplies                  ``VDD`` and ``VDD_SW`` at 1.2 V, ``VSS`` common
    Switched domain           Lanes 2 and 3 (``u_lane2``, ``u_lane3``) on ``VDD_SW``
    Signal layers             Metal1 to Metal5
    Grid layers               Metal1 rails, Metal5, TopMetal1 and TopMetal2
    Clocks                    ``clk`` 125 MHz, ``pclk`` 50 MHz, asynchronous
    Modes                     ``func``, ``sw_off``, ``shift``
-   Power on the workload     50.50 mW at the typical corner
+   Power on the workload     50.51 mW at the typical corner
    DRC, LVS, antenna         0 errors, 13 of 13 items pass, 0 nets
    ========================  ==========================================================
 
@@ -431,15 +444,17 @@ Shift runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` high
 and ``rst_n`` and ``presetn`` held high. Chains 8 to 15 need ``VDD_SW`` on
 and ``pm_clamp_enable`` low, since their outputs pass the clamps. A
 ``scan_out`` bit is defined only once a pattern has been shifted in, and
-must not be read outside scan. The scan shift simulation of the final
-netlist (``make sim-scan``) passed on route9 through all 31 chains, with
-8,510 bits compared and none wrong.
+must not be read outside scan. The release 1.3 ECO puts its ten new
+registers into chain 22, each just ahead of the register beside it, so
+chain 22 has 597 flops. The scan shift simulation of the final netlist
+(``make sim-scan``) passed on route16 through all 31 chains, with 8,779
+bits compared and none wrong (route9: 8,510).
 
 10 Views
 ========
 
-``make views`` writes the hand-off views of each level (``guthrie_pdu`` and
-``pdu_lane``) under ``build/views/<level>/``. It reads each level's final
+``make views`` writes the hand-off views of each level (``guthrie_pdu``
+after its release 1.3 ECO, and ``pdu_lane``) under ``build/views/<level>/``. It reads each level's final
 database, GDS, netlist and parasitics from the build folders and never builds
 them, so it follows ``make flow``. ``make views-check`` compares each LEF
 with the routed layout (every pin's name, layer, edge and shape, every supply
@@ -593,6 +608,11 @@ performed it. The block relies on the host and firmware for the rules below.
                                consumed, and the initiator's resend is decided as usual
    Placement errors            A placement request with ERROR set changed no task state.
                                Firmware recovers the task or aborts it
+   Cause 8                     From functional revision 0x01 (ID register 0x4750_0101), a
+                               Data-Out whose F bit does not mark the end of the open R2T
+                               fails with CAUSE 8. Firmware handles it as causes 6 and 7, as
+                               an initiator protocol error on the task. Firmware that must
+                               also run on revision 0x00 reads the ID register's low byte
    Task close                  Aborted tasks and the tasks of a failed connection are closed
                                with a write to table 12
    Resynchronisation           Seen in RESYNC of the lane status register. Once the TCP engine
@@ -607,11 +627,12 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-Route15 (release 1.2) gives SIGNOFF PASS on both levels, in the runs
-recorded with ``--record`` and in the runs with the release bars: the top
-level in ``func``, ``sw_off`` and ``shift`` at every corner (setup +0.030
-ns and hold +0.099 ns at worst), DRC 0, LVS 13 of 13 items, antenna 0, and
-the lane in both of its modes. The timing models pass their check (section
+Route16 (release 1.3) gives SIGNOFF PASS on the lane, on release 1.2's
+rebuilt top and on the ECO's top, in the runs recorded with ``--record``
+and in the runs with the release bars: the ECO's top in ``func``,
+``sw_off`` and ``shift`` at every corner (setup +0.032 ns and hold
++0.099 ns at worst), DRC 0, LVS 13 of 13 items, antenna 0, and the lane
+in both of its modes. The timing models pass their check (section
 7). The items below are limitations that no check covers.
 
 * Route9 (release 1.0) missed hold at the fast corner by 0.008 ns on one
@@ -637,9 +658,12 @@ the lane in both of its modes. The timing models pass their check (section
   sequencer's registers by one to three ``sg13g2_buf_4`` (216 in all) where
   they still missed setup; these delays are inside the block and in its
   timing model.
-* Setup at slow is +0.030 ns and the largest load 298.8 fF against 300 fF:
-  a rebuild on another machine, whose global route can depart from this
-  one's (release 1.1's did), may need its own ECO round to keep both.
+* Setup at slow is +0.030 ns on release 1.2's paths (+0.032 ns after the
+  ECO) and the largest load 298.8 fF against 300 fF: a rebuild on another
+  machine, whose global route can depart from this one's (release 1.1's
+  did), may need its own ECO round to keep both. The release 1.3 ECO does
+  not repair paths of release 1.2, and its route stage stops if paths
+  through its own cells fall below 0.03 ns of setup or 0.01 ns of hold.
 * When one session's consecutive commands reach the sequencer out of order,
   the block takes 0.61 commands per cycle instead of 1.0 (first bench, commit
   11c1efa).

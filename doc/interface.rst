@@ -126,18 +126,18 @@ Each PDU yields one descriptor. The first table gives the rules.
 
 .. table:: Descriptor rules
 
-   ================================  =========================================  =========================================
-   PDU                               Given                                      Outcome
-   ================================  =========================================  =========================================
-   Data-Out (opcode 0x05)            after its data digest                      Data descriptor to the locator
-   Command without data segment      after its header digest                    Command descriptor to the sequencer
-   Command with data segment         after its data digest                      Command descriptor to the sequencer
-   Data digest failed, command       after its data digest                      Command descriptor marked rejected
-   Data digest failed, Data-Out      after its data digest                      Placement request marked as an error
-   Header digest failed              never                                      Lane enters resynchronisation
-   Session tag changed within a PDU  never                                      Lane enters resynchronisation
-   DataSegmentLength of 2^20 or more never                                      Lane enters resynchronisation
-   ================================  =========================================  =========================================
+   ==================================  =========================================  =========================================
+   PDU                                 Given                                      Outcome
+   ==================================  =========================================  =========================================
+   Data-Out (opcode 0x05)              after its data digest                      Data descriptor to the locator
+   Command without data segment        after its header digest                    Command descriptor to the sequencer
+   Command with data segment           after its data digest                      Command descriptor to the sequencer
+   Data digest failed, command         after its data digest                      Command descriptor marked rejected
+   Data digest failed, Data-Out        after its data digest                      Placement request marked as an error
+   Header digest failed                never                                      Lane enters resynchronisation
+   Session tag changed within a PDU    never                                      Lane enters resynchronisation
+   DataSegmentLength of 2^20 or more   never                                      Lane enters resynchronisation
+   ==================================  =========================================  =========================================
 
 Command-type opcodes are NOP-Out (0x00), SCSI Command (0x01), Task Management
 (0x02), Login (0x03), Text (0x04), Logout (0x06) and SNACK (0x10). Any other

@@ -14,6 +14,21 @@ guthrie_pdu,setup_slack_ns,0.029632
 guthrie_pdu,synth_cells,48735
 guthrie_pdu,timed_endpoints,59014
 guthrie_pdu,wire_length_um,5.68168e+06
+guthrie_pdu_eco,bench_commands_per_cycle,1
+guthrie_pdu_eco,bench_decision_cycles,8
+guthrie_pdu_eco,cell_area_um2,1.12008e+06
+guthrie_pdu_eco,core_area_um2,5.26916e+06
+guthrie_pdu_eco,die_area_um2,5.55619e+06
+guthrie_pdu_eco,excepted_endpoints,1636
+guthrie_pdu_eco,exceptions,13
+guthrie_pdu_eco,hold_slack_ns,0.09857
+guthrie_pdu_eco,max_delays_ns,8
+guthrie_pdu_eco,period_ns,8
+guthrie_pdu_eco,power_mw,50.512
+guthrie_pdu_eco,setup_slack_ns,0.032034
+guthrie_pdu_eco,synth_cells,48739
+guthrie_pdu_eco,timed_endpoints,59077
+guthrie_pdu_eco,wire_length_um,5.69219e+06
 pdu_lane,bench_commands_per_cycle,1
 pdu_lane,bench_decision_cycles,8
 pdu_lane,cell_area_um2,89275.7
