@@ -13,16 +13,19 @@ four times), the command sequencer, the task unit and 12 SRAMs. Lanes 2 and
 Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
-The block is signed off at release 1.3 (route16, tag ``v1.3``). Release
+Release 1.3 (route16, tag ``v1.3``) is the block handed over. Release
 1.3 is release 1.2 (route15, tag ``v1.2``) with the Data-Out F check
 (error cause 8) and the ID register's functional revision 0x01, made as an
 ECO on release 1.2's routed top (Guthrie-PDU Specification, section 14):
 ten registers, 27 gates and three antenna diodes added, one tie cell
-removed, every other cell and the clock tree in place. ``make -j 3 signoff`` from a clean clone
-rebuilt release 1.2 and the ECO, and the sign-off command gave SIGNOFF
-PASS on the lane, on release 1.2's top and on the ECO's top, with every
-check of the project passing on the ECO's final netlists. What chip
-integration sees of the change is the following.
+removed, every other cell and the clock tree in place. ``make -j 3
+signoff`` from a clean clone rebuilt release 1.2 and the ECO, and the
+sign-off command gave SIGNOFF PASS on the lane, on release 1.2's top and
+on the ECO's top. In that run the reset simulation and the summed IR
+check failed on faults of their own scripts; with both fixed (commit
+f0ef77c) every check of the project passed on the ECO's final netlists,
+run again on the same databases. A clean run of f0ef77c is still to come.
+What chip integration sees of the change is the following.
 
 * Pins, pin order, the LEF abstract, the outline, the supply taps, the
   power intent and the clocks are those of release 1.2.
