@@ -23,7 +23,8 @@ proc driver_of {net} {
     error "fault: net [$net getName] has no driver"
 }
 
-# The SCD pin that a net reaches, through buffers
+# The SCD pin that a net reaches, through buffers and the delay gates that
+# hold repair puts on the chains of a routed database
 proc scan_input_on {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -33,7 +34,8 @@ proc scan_input_on {net} {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             return $iterm
         }
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
             set found [scan_input_on [[$inst findITerm X] getNet]]
             if {$found ne "NULL"} {
                 return $found
@@ -60,6 +62,9 @@ switch $::env(SIM_FAULT) {
         set inputs {}
         for {set count 0} {$count < 100} {incr count} {
             set scan_input [scan_input_on $net]
+            if {$scan_input eq "NULL"} {
+                error "fault: [$net getName] reaches no scan input"
+            }
             lappend inputs [$scan_input getNet]
             set flop [$scan_input getInst]
             set net [[$flop findITerm Q] getNet]
