@@ -12,6 +12,7 @@ LEVELS   := pdu_lane guthrie_pdu
 all: bench
 
 include model/model.mk
+include formal/formal.mk
 include flow/flow.mk
 include flow/eco.mk
 include scripts/sim.mk
@@ -42,7 +43,7 @@ mutants: eco-source
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants ci-flow eco-early views-fit-selftest power-selftest
+ci: bench mutants formal ci-flow eco-early views-fit-selftest power-selftest
 
 clean:
 	rm -rf build/*

@@ -1356,6 +1356,16 @@ Ordering Rules derives from the models' counterexamples is in the bench
 (since f2321b0). Each design review finding names its test in Guthrie-PDU Design
 Review.
 
+The drain engine writes a trigger's fields into its free queue place on
+every edge and counts them only with the trigger. ``make formal`` proves
+with SymbiYosys (PDR, unbounded) that fields written without a trigger
+never reach a drain request or the hold: two copies of ``seq_drain_engine``
+whose fields differ only while the trigger is low, with one set of free
+valid-map and in-flight answers, raise the same requests. It assumes the
+bound of four queued triggers that Guthrie-PDU Command Sequencer Ordering
+Rules argues in section 2.3, and must find a counterexample when the
+fields also differ with the trigger high. CI runs both.
+
 The project's own scripts cover what ``signoff`` does not measure, as listed
 below.
 

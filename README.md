@@ -88,11 +88,14 @@ are covered by no sign-off check or target:
   late end hangs below the west and east taps.
 - The SRAM read registers (4.55 mW) and the arbiter's slot registers
   (2.40 mW) stay on the free clock.
-- Two mutants survive on the patched RTL. Bit 3 of the following slot's
-  `cmdsn & mask` inverted is reached by the `ordering` run, where its slot
-  is written to a queue place that is never counted and then overwritten,
-  so no output changes; the prover cannot decide it. The locator's access
-  gate enable stuck at 1 reloads the same values and changes no output.
+- Two mutants survive on the patched RTL, and `signoff` counts both.
+  Bit 3 of the following slot's `cmdsn & mask` inverted changes only a
+  value that the drain engine writes without a trigger; `make formal`
+  proves that such a value never reaches a drain request, given the
+  four-trigger bound of the ordering rules, which it assumes. The
+  locator's access gate enable stuck at 1 reloads the Access registers
+  while the Check stage does not read them, and changes no output; no
+  check proves this.
 - Throughput is 0.61 commands per cycle when one session's consecutive
   commands reach the sequencer out of order.
 - `scan_out` is the last register of each chain and is unknown until a
@@ -115,6 +118,7 @@ main targets are these:
 | `make bench` | Lock, design and bench checks of both levels and of the ECO |
 | `make mutants` | Mutant and coverage checks of the lane and of the ECO's patched RTL |
 | `make model` | Murphi model checks, outside CI |
+| `make formal` | SymbiYosys proof on the drain engine and its fault, in CI |
 | `make flow` | Both levels of release 1.2 to GDS, the top through its ECO stage |
 | `make eco-final` | The release 1.3 ECO: patched RTL and testbench, synthesis, patch, route and final database |
 | `make signoff` | Every level from a clean checkout to GDS, the ECO included, the sign-off command on each, the views and their checks, `sim` and `sta` on the ECO's netlists (hours, run as `make -j 3 signoff`) |
@@ -152,6 +156,7 @@ port slacks with flat timing at the same corner.
 | `rtl/` | Verilog, one module per file |
 | `tb/` | Self-checking testbench and its reference model |
 | `model/` | Murphi models of the command sequencer's ordering rules |
+| `formal/` | SymbiYosys proofs |
 | `constraints/` | SDC by level, for the modes `func`, `sw_off` and `shift` |
 | `flow/` | Synthesis settings and the Tcl stages of both levels and of the ECO |
 | `eco/` | The ECO's RTL and testbench patches against the frozen files |
@@ -168,5 +173,6 @@ port slacks with flat timing at the same corner.
 The project needs the installed `signoff` command, which is its sign-off
 (only `SIGNOFF PASS` from a whole `signoff run` counts), Yosys with
 `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`). `make model`
+Icarus Verilog, SymbiYosys (`sby`), KLayout and the IHP SG13G2 kit
+(`$PDK_ROOT`). `make model`
 also needs `rumur` (`apt-get install rumur`).
