@@ -415,7 +415,7 @@ method. No requirement was eased.
        other descriptor fields.
      - ``final`` (back-to-back PDUs of one task with F on the last of each
        burst, and a wrong F right behind a burst-completing PDU)
-     - passed (route16)
+     - passed (route16, route17)
    * - DR-25
      - New clamp gates for bit 1 in the always-on strip west of the lanes
        would add over 1 mm of wire round lane 3 to the lane-to-slot path,
@@ -427,7 +427,7 @@ method. No requirement was eased.
        gate.
      - domain-off simulation of the patched final netlist, ``slack`` at slow
        on the lane-to-slot paths
-     - passed (route16)
+     - passed (route16, route17)
    * - DR-26
      - Sweeping every dead gate also removed base cells outside the patch
        (the bit-0 clamp gates, dead since release 1.0), which the frozen
@@ -438,7 +438,7 @@ method. No requirement was eased.
        ``dma_place_data[3]``). The exceptions come from the ECO run's own
        record of the database it patched.
      - ``frozen`` in the ECO's sign-off of a clean ``make signoff``
-     - passed (route16)
+     - passed (route16, route17)
    * - DR-27
      - A rebuild elsewhere can start at +0.015 ns on unchanged paths, below
        the ECO goal of 0.03 ns, so repair at that goal would resize base
@@ -451,7 +451,7 @@ method. No requirement was eased.
        and 0.01 ns of hold while unchanged paths keep the base's slack.
      - ``frozen`` (placement and clock tree), ``slack`` in every mode and
        corner
-     - passed (route16)
+     - passed (route16, route17)
    * - DR-28
      - Smaller points: the frozen table takes one reason for its list; the
        ECO's configuration must not carry the base's constant-output
@@ -465,7 +465,7 @@ method. No requirement was eased.
      - Each is followed as stated (Guthrie-PDU Specification, section 14).
      - ``structure``, ``frozen``, ``electrical`` and ``goals`` in the ECO's
        sign-off, the run record's list of the patch
-     - passed (route16)
+     - passed (route16, route17)
 
 5 Findings on the project's departures from the plan
 =====================================================
@@ -506,14 +506,14 @@ minor faults were found and fixed.
        and the new registers. The route stage stops when any other base
        cell is gone, resized or moved.
      - ``frozen`` in the ECO's sign-off, the route stage's own check
-     - passed (route16)
+     - passed (route16, route17)
    * - DR-30
      - The configuration's cells-added goal was 60 while the
        specification derives 49, so a patch of 55 cells would pass.
      - Minor
      - The goal is 49.
      - ``goals`` in the ECO's sign-off
-     - passed (route16)
+     - passed (route16, route17)
    * - DR-31
      - The margins of 0.03 ns of setup and 0.01 ns of hold on paths through
        the patch were neither repaired nor checked, so a rebuild at +0.02 ns
@@ -523,5 +523,5 @@ minor faults were found and fixed.
        mode at slow and fast on the extracted routed database and stops on
        a miss.
      - The route stage's patch timing check
-     - passed (route16)
+     - passed (route16, route17)
 

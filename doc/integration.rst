@@ -13,18 +13,17 @@ four times), the command sequencer, the task unit and 12 SRAMs. Lanes 2 and
 Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
-Release 1.3 (route16, tag ``v1.3``) is the block handed over. Release
-1.3 is release 1.2 (route15, tag ``v1.2``) with the Data-Out F check
-(error cause 8) and the ID register's functional revision 0x01, made as an
-ECO on release 1.2's routed top (Guthrie-PDU Specification, section 14):
-ten registers, 27 gates and three antenna diodes added, one tie cell
-removed, every other cell and the clock tree in place. ``make -j 3
-signoff`` from a clean clone rebuilt release 1.2 and the ECO, and the
-sign-off command gave SIGNOFF PASS on the lane, on release 1.2's top and
-on the ECO's top. In that run the reset simulation and the summed IR
-check failed on faults of their own scripts; with both fixed (commit
-f0ef77c) every check of the project passed on the ECO's final netlists,
-run again on the same databases. A clean run of f0ef77c is still to come.
+Release 1.3 (commit ade6f04, tag ``v1.3``) is the block handed over.
+Release 1.3 is release 1.2 (route15, tag ``v1.2``) with the Data-Out F
+check (error cause 8) and the ID register's functional revision 0x01, made
+as an ECO on release 1.2's routed top (Guthrie-PDU Specification, section
+14): ten registers, 27 gates and three antenna diodes added, one tie cell
+removed, every other cell and the clock tree in place. Its release run,
+route17, is one uninterrupted ``make -j 3 signoff`` from a clean clone: it
+rebuilt release 1.2 and the ECO, the sign-off command gave SIGNOFF PASS on
+the lane, on release 1.2's top and on the ECO's top, and every check of
+the project passed on the ECO's final netlists in the same run. Route17
+drew the same layout as the earlier run route16, with the same figures.
 What chip integration sees of the change is the following.
 
 * Pins, pin order, the LEF abstract, the outline, the supply taps, the
@@ -36,12 +35,12 @@ What chip integration sees of the change is the following.
 * Scan chain 22 is ten flops longer (section 9).
 
 The block summary, the layout picture and the IR results of section 12
-give route16's figures, and the supply power, the port register arrivals
-and section 14 those of route15 where the ECO does not change them. Tables
-marked route9 (release 1.0) were not measured again: the pins, taps and
-scan chains come from the floorplan and scan scripts, which have not
-changed since, and route16's simulations passed on the same chains and
-commands. The main figures are the following.
+give route16's figures, which route17 repeated, and the supply power, the
+port register arrivals and section 14 those of route15 where the ECO does
+not change them. Tables marked route9 (release 1.0) were not measured
+again: the pins, taps and scan chains come from the floorplan and scan
+scripts, which have not changed since, and route16's and route17's
+simulations passed on the same chains and commands. The main figures are the following.
 
 .. table:: Block summary, route16
 
@@ -450,7 +449,7 @@ and ``pm_clamp_enable`` low, since their outputs pass the clamps. A
 must not be read outside scan. The release 1.3 ECO puts its ten new
 registers into chain 22, each just ahead of the register beside it, so
 chain 22 has 597 flops. The scan shift simulation of the final netlist
-(``make sim-scan``) passed on route16 through all 31 chains, with 8,779
+(``make sim-scan``) passed on route16 and route17 through all 31 chains, with 8,779
 bits compared and none wrong (route9: 8,510).
 
 10 Views

@@ -1,12 +1,14 @@
-=====================================================================
-The Data-Out F check as an ECO and release 1.3 (route16)
-=====================================================================
+===========================================================================
+The Data-Out F check as an ECO and release 1.3 (route16 and route17)
+===========================================================================
 
 Release 1.3 adds the Data-Out F check (error cause 8) and the ID register's
 revision 0x01 to release 1.2 (76524cb, route15) as an ECO on its rebuilt
 routed top (Guthrie-PDU Specification, section 14). This record gives
 what the release 1.2 netlists lacked, the patch, the development runs and
-what each one changed, and the clean-clone run route16.
+what each one changed, and the clean-clone runs route16 and route17.
+Route17 is the release run: one uninterrupted ``make -j 3 signoff`` of
+ade6f04 that passed every sign-off run and every project check.
 
 Release 1.2 netlists
 ====================
@@ -144,9 +146,9 @@ ECO's configuration (the cells-added goal) and documents. At that time the
 base top was in global route and none of the ECO's stages or sign-off runs
 had started; the running make kept a0d1173's rules, which differ from
 ae09d33's only in the route stage's list of hashed inputs. Every stage
-that ran therefore read ae09d33's content, which the tag ``v1.3`` marks.
-The make ended at 17:21 (3 h 29 min) with exit status 2: every sign-off
-status file held 0, and only the project checks failed.
+that ran therefore read ae09d33's content. The make ended at 17:21
+(3 h 29 min) with exit status 2: every sign-off status file held 0, and
+only the project checks failed.
 
 .. code-block:: text
 
@@ -162,8 +164,8 @@ summed IR check accepted only the base configuration's report. Commit
 f0ef77c fixes both (the IR maps script had the same name test). The clone
 was brought to f0ef77c and the commands of ``make signoff``'s check target
 were run again by hand on route16's databases (17:25 to 17:31), with
-status 0. That rerun is not part of the uninterrupted make, so a clean
-``make signoff`` of f0ef77c is still to be run. The views check passed in
+status 0. That rerun is not part of the uninterrupted make; route17
+below is the clean run with those fixes. The views check passed in
 the make itself; scan shift and domain-off passed there too.
 
 .. list-table:: Project checks of route16 (sim and sta rerun at f0ef77c)
@@ -213,11 +215,96 @@ and its figures cells_added 37, cells_removed 1, cells_resized 0,
 cells_moved 0, nets_rerouted 173; the three antenna diodes are not counted
 as added cells.
 
+Route17
+=======
+
+Route17 is ``make -j 3 signoff`` in a clean clone of ade6f04 (f0ef77c's
+code with documents only after it; the tag ``v1.3`` marks ade6f04) with an
+empty build folder and an empty HOME, begun at 18:02:47 and ended at
+20:43:21 (2 h 41 min) with exit status 0. Nothing in the clone was changed
+while it ran. A CI run of a later commit shared the machine from 18:33 to
+18:47.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdu_lane: 26 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS pdu_lane: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS guthrie_pdu: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS guthrie_pdu_eco: 30 passed; not applicable: lock, rebuilt, faults, record
+   SIGNOFF PASS guthrie_pdu: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS guthrie_pdu_eco: 31 passed; not applicable: lock, rebuilt, faults
+   views selftest: both checks fail on their bad inputs
+   DOMAIN PASS
+   RESET PASS
+   SCAN PASS
+   sta timing func: setup and hold met at every corner
+   sta utilization 56.13% (target 55.5% to 56.5%)
+   sta ir: every rail within 2% (24 mV) and both shares met
+   make exit 0
+
+.. table:: Route17 timeline (end of each step)
+
+   ===========  ==============================================================
+   Time         Step
+   ===========  ==============================================================
+   18:03:29     Patched copy synthesized (ECO synthesis, 39 s)
+   18:05:04     Lane final database
+   18:09:52     Lane sign-off, recorded run (release run 18:15:03)
+   19:29:49     Base top final database (release 1.2 rebuilt)
+   19:31:18     ECO patch database
+   19:39:11     ECO route database (detailed route, diode round, fill)
+   19:41:11     ECO final database (parasitics, GDS at 19:42:04)
+   20:08:26     Base top sign-off, recorded run (release run 20:21:45)
+   20:18:38     ECO sign-off, recorded run (release run 20:32:33)
+   20:43:21     Views check and self-test, ``sim`` and ``sta`` on the ECO's
+                final netlists
+   ===========  ==============================================================
+
+The ECO's stages took 12 minutes after the base top's final database
+(19:29:49 to 19:42:04). Route17 repeats route16 exactly: the base top's
+final netlist and the ECO's final netlist are the same files byte for
+byte, so are the sign-off command's DEF files of the ECO's start and final
+databases, the ECO's GDS records differ only in their library and cell
+dates, the patch added the same 40 cells (10 registers, 27 gates, 3
+diodes, the third from the route stage's diode round on the same net), and
+every sign-off figure of the three configurations equals route16's. The
+recorded runs therefore left ``runs/signoff.csv`` unchanged, and the
+frozen record that the ECO's run wrote equals the committed
+``signoff/guthrie_pdu_eco.frozen.toml``.
+
+.. list-table:: Project checks of route17, inside the make
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Views, LEF and model
+     - Pass on both levels, every pin and tap within 0.005 um, every group
+       within 0.050 ns; the self-test fails on both bad inputs
+   * - Scan shift
+     - 8,779 bits through 31 chains, none wrong (chain 22: 597 flops)
+   * - Four-state reset
+     - 404 cycles, no error
+   * - Domain-off
+     - 109 commands, 3 R2Ts, 14 Data-Out (6 of wrong F), 14 placement
+       requests none wrong, 2,124 cycles with lanes 2 and 3 off, no unknown
+   * - Flat timing, ``func`` and ``sw_off``
+     - Setup +0.032 / +1.586 / +2.368 ns, hold +0.285 / +0.158 / +0.076 ns
+   * - Flat timing, ``shift``
+     - Setup +0.867 / +3.826 / +5.401 ns, hold +0.284 / +0.158 / +0.076 ns
+   * - Utilization
+     - 56.13% (band 55.5% to 56.5%)
+   * - IR summed at 1.25 times the power
+     - 0.589% / 0.436% / 0.634% (limit 2%)
+   * - Patch timing (route stage)
+     - 151 pins; setup +0.616 ns (``sw_off``, slow), hold +0.140 ns (fast)
+
 Before and after
 ================
 
 The table compares release 1.2's top as route16 rebuilt it with the top
-after the ECO, both from route16's sign-off runs (extracted parasitics,
+after the ECO, both from route16's sign-off runs, which route17 repeated
+figure for figure (extracted parasitics,
 slow / typical / fast).
 
 .. list-table:: Release 1.2 and release 1.3, route16
@@ -301,10 +388,18 @@ Not run or not checked
   it (a command right behind its own session's control write, with bit 3
   inside the mask), but there ``following_valid`` is low, the wrong slot is
   written to a queue place that is never counted and is overwritten before
-  use, so no output changes; the prover could not decide it. The locator's
-  access gate enable stuck at 1 reloads the Access registers with the same
-  Fetch values and changes no output. The valid map's ``high_match[26]``
-  inverted is now killed by ``final``.
-* ``make sim-faults`` stops at its scan-chain fault on a final database
-  (``fault.tcl``, line 129) on release 1.2's as on the ECO's; it runs on
-  the placed database, as before, and is not part of ``make signoff``.
+  use, so no output changes; the sign-off command's prover could not decide
+  it. Since commit 74cbb42, ``make formal`` proves with SymbiYosys that
+  fields the drain engine writes without a trigger never reach a drain
+  request, under the four-trigger bound that it assumes from Guthrie-PDU
+  Command Sequencer Ordering Rules, section 2.3 (proof 57 s; its fault
+  ends in a counterexample). The locator's access gate enable stuck at 1
+  reloads the Access registers with the same Fetch values while the Check
+  stage does not load from them, and changes no output; no check proves
+  this. The valid map's ``high_match[26]`` inverted is now killed by
+  ``final``.
+* ``make sim-faults`` stopped at its scan-chain fault on a final database
+  (``fault.tcl`` could not follow a chain through hold repair's delay
+  gates). Commit ecc9f1f fixes it; it then passed on route16's ECO final
+  database, each of its three simulations failing on its fault. It is not
+  part of ``make signoff`` and did not run in route17.

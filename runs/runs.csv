@@ -101,3 +101,5 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-25-release-1-3 (eco_dev3 on route15's base),final,0.032,0.000,0.099,0,0,3438299
 2026-12-25-release-1-3 (route16 base top),final,0.030,0.000,0.099,0,0,3437384
 2026-12-25-release-1-3 (route16 ECO),final,0.032,0.000,0.099,0,0,3438299
+2026-12-25-release-1-3 (route17 base top),final,0.030,0.000,0.099,0,0,3437384
+2026-12-25-release-1-3 (route17 ECO),final,0.032,0.000,0.099,0,0,3438299

@@ -7,35 +7,33 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Routed top level of route16 (release 1.3) without routing, grid and fill: lanes 0 and 1 and the switched lanes 2 and 3 in the west column, the six SRAM rows with their keep-outs, and the standard cells in the three streets, the arbiter column and the output column](runs/guthrie_pdu_layout.png)
+![Routed top level of route16 (release 1.3; route17 drew the same layout) without routing, grid and fill: lanes 0 and 1 and the switched lanes 2 and 3 in the west column, the six SRAM rows with their keep-outs, and the standard cells in the three streets, the arbiter column and the output column](runs/guthrie_pdu_layout.png)
 
 ## Status
 
-Release 1.3 (commit f0ef77c, tag `v1.3`) adds the Data-Out F check (error
+Release 1.3 (commit ade6f04, tag `v1.3`) adds the Data-Out F check (error
 cause 8) and the ID register's functional revision 0x01 to release 1.2 as
 an ECO on release 1.2's rebuilt routed top (Guthrie-PDU Specification,
-section 14). Its release run, route16, is `make -j 3 signoff` in a clean
-clone with an empty build folder (ae09d33's content for every stage). It
-rebuilt both levels of release 1.2 and the ECO and gave SIGNOFF PASS for
-`pdu_lane`, `guthrie_pdu` and the ECO's configuration `guthrie_pdu_eco`, in
-the recorded runs and in the runs with the release bars. Two project
-checks failed in that run on faults of their own scripts (the reset
-simulation expected the old ID value, and the summed IR check refused the
-ECO's report). Both are fixed at f0ef77c, and the views, `sim` and `sta`
-checks then passed on route16's databases. A clean `make signoff` of
-f0ef77c, which would repeat route16 with those checks in the same run, has
-not been run yet. Releases 1.1 and 1.2 (tags `v1.1` and `v1.2`) stay
-buildable from their tags. The run records "The Data-Out F check as an ECO
-and release 1.3 (route16)" and "Releases 1.0 to 1.2" give the runs and
-their figures.
+section 14). Its release run, route17, is one uninterrupted
+`make -j 3 signoff` of ade6f04 in a clean clone with an empty build folder
+and an empty HOME (2 h 41 min). It rebuilt both levels of release 1.2 and
+the ECO, gave SIGNOFF PASS for `pdu_lane`, `guthrie_pdu` and the ECO's
+configuration `guthrie_pdu_eco` in the recorded runs and in the runs with
+the release bars, and every project check (views, `sim`, `sta`) passed on
+the ECO's final netlists in the same run. Route17 repeats route16 figure
+for figure. Releases 1.1 and 1.2 (tags `v1.1` and `v1.2`) stay buildable
+from their tags. Later commits add `make formal`, a fix to
+`make sim-faults` and these records, and change no design input. The run
+records "The Data-Out F check as an ECO and release 1.3 (route16 and
+route17)" and "Releases 1.0 to 1.2" give the runs and their figures.
 
 ## Targets and results
 
-The table below gives each target against route16's result for the
+The table below gives each target against route17's result for the
 top level after the ECO. Sign-off figures are with extracted parasitics
 and propagated clocks, at slow / typical / fast.
 
-| Target | Limit | Route16 | Source |
+| Target | Limit | Route17 | Source |
 |---|---|---|---|
 | Commands per cycle, burst in CmdSN order | at least 1.0 | 1.00 | ECO sign-off, bench `workload` |
 | Decision latency | at most 10 edges | 8 | ECO sign-off, bench `latency` |
@@ -62,7 +60,7 @@ and propagated clocks, at slow / typical / fast.
 | Static IR drop summed over both levels at 1.25 times the power | 2% | 0.589% / 0.436% / 0.634% | `make sta` |
 | Power on the workload, typical | at most 60.0 mW | 50.51 mW | ECO sign-off |
 | Flat timing across both levels, `func` | 0 ns | setup +0.032 / +1.586 / +2.368 ns, hold +0.285 / +0.158 / +0.076 ns | `make sta` |
-| Scan shift, four-state reset, domain-off on the final netlists | pass | pass (8,779 bits, 404 cycles, 109 commands and 14 Data-Out with 6 of wrong F), rerun at f0ef77c | `make sim` |
+| Scan shift, four-state reset, domain-off on the final netlists | pass | pass (8,779 bits, 404 cycles, 109 commands and 14 Data-Out with 6 of wrong F) | `make sim` |
 | Hand-off views, LEF check and model check (50 ps) | both pass | both pass on both levels | `make views-check` |
 
 ## Open
