@@ -400,6 +400,7 @@ Not run or not checked
   ``final``.
 * ``make sim-faults`` stopped at its scan-chain fault on a final database
   (``fault.tcl`` could not follow a chain through hold repair's delay
-  gates). Commit ecc9f1f fixes it; it then passed on route16's ECO final
-  database, each of its three simulations failing on its fault. It is not
-  part of ``make signoff`` and did not run in route17.
+  gates). Commit ecc9f1f fixes it; it then passed on route16's and on
+  route17's ECO final databases, run by hand, each of its three
+  simulations failing on its fault. It is not part of ``make signoff`` and
+  did not run inside route17's make.
