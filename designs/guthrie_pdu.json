@@ -15,6 +15,7 @@
     "rtl/apb_bridge_pclk.v",
     "rtl/apb_bridge_core.v",
     "rtl/reg_file.v",
+    "rtl/revision_bit.v",
     "rtl/pdu_arbiter.v",
     "rtl/cmd_sequencer.v",
     "rtl/seq_valid_map.v",

@@ -42,6 +42,16 @@ sources.VSS = [["TopMetal2", 240.00, 15.00], ["TopMetal2", 358.86, 1920.36], ["T
 figure = "power_mw"
 max    = 60.0
 
+# Margins of layout revision B, at sign-off with extracted parasitics
+# (Guthrie-PDU Specification, section 15)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.100
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.030
+
 # ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
@@ -88,12 +98,12 @@ reason = "the flow replaces every flop by a scan flop and stitches chains 16 to 
 # Structure
 # ---------------------------------------------------------------------------
 
-# A lane takes no PDU with a DataSegmentLength of 2^20 or more, and the
-# highest error cause is 7 (Guthrie-PDU Interface, section 3.2)
+# A lane takes no PDU with a DataSegmentLength of 2^20 or more
+# (Guthrie-PDU Interface, section 3.2)
 [[allow]]
 what   = "constant_output"
-names  = ["dma_place_data[28]", "dma_place_data[29]", "dma_place_data[30]", "dma_place_data[31]", "dma_place_data[3]"]
-reason = "LENGTH bits 23 to 20 are zero because longer PDUs are resynchronised in the lane, and CAUSE bit 3 is zero because the causes run from 1 to 7"
+names  = ["dma_place_data[28]", "dma_place_data[29]", "dma_place_data[30]", "dma_place_data[31]"]
+reason = "LENGTH bits 23 to 20 are zero because longer PDUs are resynchronised in the lane"
 
 # Registers are 32-bit words (Guthrie-PDU Interface, section 1)
 [[allow]]

@@ -123,6 +123,20 @@ sources.VSS = [
 ]
 
 # ---------------------------------------------------------------------------
+# Goals
+# ---------------------------------------------------------------------------
+
+# Margins of layout revision B, at sign-off with extracted parasitics
+# (Guthrie-PDU Specification, section 15)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.100
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.030
+
+# ---------------------------------------------------------------------------
 # Files
 # ---------------------------------------------------------------------------
 
