@@ -14,27 +14,24 @@ all: bench
 include model/model.mk
 include formal/formal.mk
 include flow/flow.mk
-include flow/eco.mk
 include scripts/sim.mk
 include scripts/sta.mk
 include scripts/views.mk
 include scripts/power.mk
+include scripts/spares.mk
 
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
 
-bench: eco-source
-	for level in $(LEVELS) guthrie_pdu_eco; do \
+bench:
+	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/bench_$$level || exit 1; \
 	done
 
-# The top's RTL is frozen at release 1.2, so CI takes the mutants and
-# coverage of the lane and of the patched top; make signoff runs the frozen
-# top's as well
-MUTANT_LEVELS ?= pdu_lane guthrie_pdu_eco
+MUTANT_LEVELS ?= $(LEVELS)
 
-mutants: eco-source
+mutants:
 	for level in $(MUTANT_LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only mutants,coverage -j 6 --out build/signoff/mutants_$$level || exit 1; \
 	done
@@ -43,7 +40,7 @@ mutants: eco-source
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants formal ci-flow eco-early views-fit-selftest power-selftest
+ci: bench mutants formal ci-flow views-fit-selftest power-selftest spares-selftest
 
 clean:
 	rm -rf build/*

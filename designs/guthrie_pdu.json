@@ -81,7 +81,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=power",
-      "+test=config"
+      "+test=config",
+      "+test=final"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,6 +33,7 @@
       "rtl/apb_bridge_pclk.v",
       "rtl/apb_bridge_core.v",
       "rtl/reg_file.v",
+      "rtl/revision_bit.v",
       "rtl/pdu_arbiter.v",
       "rtl/cmd_sequencer.v",
       "rtl/seq_valid_map.v",
@@ -69,7 +70,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=power",
-      "+test=config"
+      "+test=config",
+      "+test=final"
     ]
   },
   "spec": "doc/specification.rst",

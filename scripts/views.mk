@@ -4,10 +4,9 @@
 # ============================================================================
 
 # The views are written from each level's final database, GDS, netlist and
-# parasitics, named below: the lane's and the top's after its ECO. These
-# rules only read those files (with the default paths, flow.mk's and
-# eco.mk's rules bring them up to date), so the views of another run are
-# written by naming its files:
+# parasitics, named below. These rules only read those files (with the
+# default paths, flow.mk's rules bring them up to date), so the views of
+# another run are written by naming its files:
 #   make views VIEWS_TOP_DB=RUN/top/final.odb VIEWS_TOP_GDS=RUN/top/final.gds \
 #       VIEWS_TOP_NETLIST=RUN/top/final.v VIEWS_TOP_PARASITICS=RUN/top/parasitics \
 #       VIEWS_LANE_DB=RUN/lane/final.odb (and the lane's GDS, netlist and parasitics) VIEWS_DIR=OUT
@@ -24,10 +23,10 @@ VIEWS_CORNERS  := slow typ fast
 # Inputs
 # ----------------------------------------------------------------------------
 
-VIEWS_TOP_DB          ?= $(ECO_DIR)/final.odb
-VIEWS_TOP_GDS         ?= $(ECO_DIR)/final.gds
-VIEWS_TOP_NETLIST     ?= $(ECO_DIR)/final.v
-VIEWS_TOP_PARASITICS  ?= $(ECO_DIR)/parasitics
+VIEWS_TOP_DB          ?= $(TOP_DIR)/final.odb
+VIEWS_TOP_GDS         ?= $(TOP_DIR)/final.gds
+VIEWS_TOP_NETLIST     ?= $(TOP_DIR)/final.v
+VIEWS_TOP_PARASITICS  ?= $(TOP_DIR)/parasitics
 VIEWS_LANE_DB         ?= $(LANE_DIR)/final.odb
 VIEWS_LANE_GDS        ?= $(LANE_DIR)/final.gds
 VIEWS_LANE_NETLIST    ?= $(LANE_DIR)/final.v
