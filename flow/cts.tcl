@@ -173,6 +173,11 @@ if {[llength $detached] > 0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
     detailed_placement
 }
+# Setup repair, the removal of buffer chains and hold repair all follow
+# design repair, and release 1.3's tree stage ended with 24 drivers over
+# their capacitance limit, so design repair runs once more
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
 optimize_mirroring
 global_connect
 check_placement -verbose
@@ -189,4 +194,5 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+source $::env(FLOW_DIR)/spare_count.tcl
 write_db $::env(LEVEL_DIR)/cts.odb

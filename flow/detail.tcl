@@ -1,6 +1,6 @@
 # ============================================================================
 # detail.tcl
-# Design rule repair, detailed placement and placed timing
+# Repair, detailed placement, revision ties and placed timing
 # ============================================================================
 
 set stage_input $::env(LEVEL_DIR)/global_place.odb
@@ -34,6 +34,88 @@ estimate_parasitics -placement
 # Hold waits for the clock tree
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+
+# Each pair goes west of the gate that its used tie drives, the used tie
+# next to the gate, and is fixed there. The gate is fixed and held as well,
+# so that repair after the tree can neither move nor resize it away from the
+# pair.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set revision_bits {}
+foreach inst [$block getInsts] {
+    if {[string match *revision_bits* [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        regsub {\.[^.]+$} [$inst getName] {} bit
+        dict lappend revision_bits $bit $inst
+    }
+}
+
+set revision_pairs {}
+dict for {bit ties} $revision_bits {
+    set used {}
+    set unused {}
+    foreach tie $ties {
+        set loads {}
+        foreach output [$tie getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+        }
+        if {[llength $loads] == 1} {
+            lappend used $tie [[lindex $loads 0] getInst]
+        } elseif {[llength $loads] == 0} {
+            lappend unused $tie
+        }
+    }
+    if {[llength $used] != 2 || [llength $unused] != 1} {
+        error "detail.tcl: $bit does not have one tie on one gate and one unloaded tie"
+    }
+    lassign $used used_tie gate
+    $gate setPlacementStatus FIRM
+    $gate setDoNotTouch 1
+    set box [$gate getBBox]
+    set x [$box xMin]
+    foreach tie [list $used_tie $unused] {
+        set x [expr {$x - [[$tie getMaster] getWidth]}]
+        $tie setOrient [$gate getOrient]
+        $tie setLocation $x [$box yMin]
+        $tie setPlacementStatus PLACED
+    }
+    lappend revision_pairs $bit $gate $used_tie $unused
+}
+
+if {[llength $revision_pairs] > 0} {
+    detailed_placement
+    foreach {bit gate used_tie unused} $revision_pairs {
+        set gate_box [$gate getBBox]
+        set gaps {}
+        foreach tie [list $used_tie $unused] {
+            $tie setPlacementStatus FIRM
+            set box [$tie getBBox]
+            set gap_x [expr {max(0, [$box xMin] - [$gate_box xMax], [$gate_box xMin] - [$box xMax])}]
+            set gap_y [expr {max(0, [$box yMin] - [$gate_box yMax], [$gate_box yMin] - [$box yMax])}]
+            set gap [expr {($gap_x + $gap_y) / double($dbu)}]
+            if {$gap > 5.0} {
+                error "detail.tcl: [$tie getName] is [format %.2f $gap] um from [$gate getName]"
+            }
+            lappend gaps [format %.2f $gap]
+        }
+        puts "revision $bit: gate [$gate getName], [[$used_tie getMaster] getName] [lindex $gaps 0] um and [[$unused getMaster] getName] [lindex $gaps 1] um from it"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement check
+# ----------------------------------------------------------------------------
+
 optimize_mirroring
 global_connect
 check_placement -verbose
@@ -47,5 +129,6 @@ report_design_area
 report_wns -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $::env(FLOW_DIR)/spare_count.tcl
 
 write_db $::env(LEVEL_DIR)/detail_place.odb

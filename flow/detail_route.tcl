@@ -33,4 +33,5 @@ detailed_route \
 # The router's own checker, afresh, as sign-off reads it
 check_antennas -report_file $level_dir/detail_route_antenna.rpt
 
+source $::env(FLOW_DIR)/spare_count.tcl
 write_db $level_dir/detail_route.odb

@@ -22,6 +22,7 @@ set design    $::env(DESIGN_NAME)
 # The DEF lies in the flow's results folder, where the GDS stream finds the
 # LEF files by its technology file's relative paths.
 global_connect
+source $::env(FLOW_DIR)/spare_count.tcl
 write_db $level_dir/final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $level_dir/final.v

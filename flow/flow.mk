@@ -14,7 +14,7 @@ SIGNOFF        ?= signoff
 # The flow's own make runs one job at a time: under make -j its goals
 # (synthesis's canonicalize and yosys steps) would run side by side
 ORFS_MAKE       = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_NUM_CORES)
-FLOW_COMMON     = flow/load.tcl flow/tracks.tcl
+FLOW_COMMON     = flow/load.tcl flow/tracks.tcl flow/spare_count.tcl
 
 LANE_RTL    = rtl/pdu_lane.v $(wildcard rtl/lane_*.v) rtl/clock_gate.v
 LANE_INPUTS = flow/pdu_lane/config.mk constraints/pdu_lane.sdc $(FLOW_COMMON)
@@ -33,8 +33,8 @@ LANE_FINAL  = $(LANE_DIR)/final.odb $(LANE_DIR)/final.v $(LANE_DIR)/final.gds \
 LANE_ROUTED_GOALS = flow lane-final lane-signoff signoff top-cts top-global-route \
                     top-detail-route top-eco top-final top-picture \
                     signoff-lane-run signoff-top-run signoff-lane-release \
-                    signoff-top-release signoff-checks eco-patch eco-route eco-final \
-                    signoff-eco-run signoff-eco-release views views-check
+                    signoff-top-release signoff-checks views views-check spares-check \
+                    revision-flip
 LANE_VIEW_STAGE  ?= $(if $(or $(filter $(LANE_ROUTED_GOALS),$(MAKECMDGOALS)),$(wildcard $(LANE_DIR)/final.odb)),final,detail_place)
 
 TOP_RTL     = $(wildcard rtl/*.v)
@@ -81,7 +81,7 @@ $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.stamp
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),floorplan,flow/pdu_lane/floorplan.tcl,$(LANE_DIR)/synth.v $(LANE_INPUTS)))
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),scan,flow/scan.tcl,$(LANE_DIR)/floorplan.odb $(LANE_INPUTS)))
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),pdn,flow/pdu_lane/pdn.tcl,$(LANE_DIR)/scan.odb $(LANE_INPUTS)))
-$(eval $(call stage,LANE_RUN,$(LANE_DIR),global_place,flow/place.tcl,$(LANE_DIR)/pdn.odb flow/scan_chains.tcl $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),global_place,flow/place.tcl,$(LANE_DIR)/pdn.odb flow/scan_chains.tcl flow/spares.tcl $(LANE_INPUTS)))
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_place,flow/detail.tcl,$(LANE_DIR)/global_place.odb $(LANE_INPUTS)))
 
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),cts,flow/cts.tcl,$(LANE_DIR)/detail_place.odb flow/macro_clocks.tcl $(LANE_INPUTS)))
@@ -123,7 +123,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),floorplan,flow/guthrie_pdu/floorplan.tcl,$(TOP_DIR)/synth.v $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),scan,flow/scan.tcl,$(TOP_DIR)/floorplan.odb $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),pdn,flow/guthrie_pdu/pdn.tcl,$(TOP_DIR)/scan.odb $(TOP_INPUTS)))
-$(eval $(call stage,TOP_RUN,$(TOP_DIR),global_place,flow/place.tcl,$(TOP_DIR)/pdn.odb flow/scan_chains.tcl $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),global_place,flow/place.tcl,$(TOP_DIR)/pdn.odb flow/scan_chains.tcl flow/spares.tcl $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),detail_place,flow/detail.tcl,$(TOP_DIR)/global_place.odb $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/detail_place.odb flow/macro_clocks.tcl flow/gate_clocks.tcl flow/clock_trunk.tcl flow/wire_rc.tcl $(TOP_INPUTS)))
 # Repair at global route on the global routes' parasitics, with locked
@@ -255,15 +255,14 @@ ci-flow: lane-check top-check check-floorplan lane-early top-early cut-spacing-s
 
 flow: lane-timing lane-final top-timing check-floorplan-detail top-final
 
-# Every level from a clean checkout to GDS, the ECO included, the sign-off
-# command on each, and the project's own checks on the final netlists,
-# which are the ECO's. Its misses are the closure work, so every part runs
-# and the target fails at the end. The sign-off command writes its figures
-# to runs/signoff.csv in one run (SIGNOFF_RECORD) and applies the release
-# bars, which compare the figures with that record, in a run of its own.
-# With make -j 2, the lane's runs go on beside the top's flow, and the
-# base top's runs beside the ECO's stages; the top's runs read the lane's
-# recorded run, so they follow it.
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# and the project's own checks on both levels' final databases. Its misses
+# are the closure work, so every part runs and the target fails at the end.
+# The sign-off command writes its figures to runs/signoff.csv in one run
+# (SIGNOFF_RECORD) and applies the release bars, which compare the figures
+# with that record, in a run of its own. With make -j 2, the lane's runs go
+# on beside the top's flow; the top's runs read the lane's recorded run, so
+# they follow it.
 TOP_SIGNOFF_DIR ?= build/signoff/guthrie_pdu
 SIGNOFF_RECORD  ?= --record
 SIGNOFF_CORES   ?= 8
@@ -287,19 +286,20 @@ signoff-top-release: signoff-top-run
 	$(SIGNOFF) run signoff/guthrie_pdu.toml --release -j $(SIGNOFF_CORES) --out build/signoff/release_guthrie_pdu; \
 	    echo $$? > build/signoff/release_guthrie_pdu.status
 
-signoff-checks: signoff-eco-run
+# sta reads the netlists and parasitics that the sign-off runs wrote
+signoff-checks: signoff-top-run
 	status=0; \
 	$(MAKE) -j 1 --no-print-directory -k views-check views-check-selftest || status=1; \
-	$(MAKE) -j 1 --no-print-directory -k sim sta \
-	    SIM_LANE_DB=$(LANE_DIR)/final.odb SIM_TOP_DB=$(ECO_DIR)/final.odb \
-	    STA_LANE_FILES=$(LANE_SIGNOFF_DIR) STA_TOP_FILES=$(ECO_SIGNOFF_DIR) \
-	    STA_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) STA_TOP_SIGNOFF=$(ECO_SIGNOFF_DIR) \
-	    STA_LANE_DATABASE=$(LANE_DIR)/final.odb STA_TOP_DATABASE=$(ECO_DIR)/final.odb || status=1; \
+	$(MAKE) -j 1 --no-print-directory -k sim sta spares-check \
+	    SIM_LANE_DB=$(LANE_DIR)/final.odb SIM_TOP_DB=$(TOP_DIR)/final.odb \
+	    STA_LANE_FILES=$(LANE_SIGNOFF_DIR) STA_TOP_FILES=$(TOP_SIGNOFF_DIR) \
+	    STA_LANE_SIGNOFF=$(LANE_SIGNOFF_DIR) STA_TOP_SIGNOFF=$(TOP_SIGNOFF_DIR) \
+	    STA_LANE_DATABASE=$(LANE_DIR)/final.odb STA_TOP_DATABASE=$(TOP_DIR)/final.odb || status=1; \
 	echo $$status > build/signoff/checks.status
 
-signoff: signoff-lane-release signoff-top-release signoff-eco-release signoff-checks
+signoff: signoff-lane-release signoff-top-release signoff-checks
 	@status=0; \
-	for run in pdu_lane guthrie_pdu guthrie_pdu_eco release_pdu_lane release_guthrie_pdu release_guthrie_pdu_eco checks; do \
+	for run in pdu_lane guthrie_pdu release_pdu_lane release_guthrie_pdu checks; do \
 	    [ "$$(cat build/signoff/$$run.status)" = 0 ] || { echo "signoff: $$run did not pass"; status=1; }; \
 	done; \
 	exit $$status

@@ -105,4 +105,5 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+source $::env(FLOW_DIR)/spare_count.tcl
 write_db $level_dir/global_route.odb

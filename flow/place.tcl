@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Global placement and scan stitching
+# Global placement, scan stitching and spare cells
 # ============================================================================
 
 set stage_input $::env(LEVEL_DIR)/pdn.odb
@@ -92,6 +92,12 @@ puts "read registers fixed at their SRAMs: [llength $read_registers]"
 
 buffer_ports
 
+# Timing-driven placement buffers long nets as it goes. Release 1.3 kept
+# six of its sg13g2_buf_1 drivers to sign-off at 270 to 299 fF against
+# 300 fF, since their routes detour round the SRAM rows, so the weakest
+# buffer is left out here as it is in every later repair.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
+
 # Timing-driven placement where the level asks for it (PLACE_TIMING_DRIVEN).
 # The routability mode took four times as long for the same global route.
 set placement_options [list -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
@@ -116,5 +122,14 @@ global_connect
 estimate_parasitics -placement
 report_tns
 report_wns
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Created after the chains, so the walk over each clock's flops never meets
+# a spare, and legalized with the rest at detailed placement
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/spare_count.tcl
 
 write_db $::env(LEVEL_DIR)/global_place.odb

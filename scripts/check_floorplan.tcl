@@ -348,18 +348,23 @@ if {[$block getMaxRoutingLayer] != $metal5 || [$block getMinRoutingLayer] < $met
 # Scan
 # ----------------------------------------------------------------------------
 
-# Every flop is a scan flop. Each chain is traced from its scan_in pin
-# through SCD and Q to its scan_out pin, and holds one clock's flops, at
-# most 600 of them.
+# Every flop but a spare is a scan flop. Each chain is traced from its
+# scan_in pin through SCD and Q to its scan_out pin, and holds one clock's
+# flops, at most 600 of them.
 set plain 0
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {[string match sg13g2_df* $cell]} {
         incr plain
     }
     if {[string match sg13g2_sdf* $cell]} {
-        lappend scan_flops $inst
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            lappend scan_flops $inst
+        }
     }
 }
 if {$plain > 0} {
@@ -367,6 +372,27 @@ if {$plain > 0} {
 }
 if {[llength $scan_flops] == 0} {
     miss "scan: no scan flops"
+}
+
+# Spare flops stay off the chains and are counted against the plan that
+# the spare stage keeps in the database
+set plan [odb::dbStringProperty_find $block spare_plan]
+set planned_flops 0
+set planned_groups {}
+if {$plan eq "NULL"} {
+    miss "spares: no spare plan in the database"
+} else {
+    foreach {name master} [$plan getValue] {
+        regexp {^spare_g(\d+)_} $name -> group
+        dict set planned_groups $group 1
+        if {[string match sg13g2_sdf* $master]} {
+            incr planned_flops
+        }
+    }
+}
+puts "check spares: $spare_flops spare flops in [dict size $planned_groups] planned groups, $planned_flops planned"
+if {$spare_flops != $planned_flops} {
+    miss "spares: $spare_flops spare flops, $planned_flops planned"
 }
 
 foreach clock {clk pclk} {
@@ -426,6 +452,9 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
                 break
             }
             incr length
+            if {[string match spare_* [$object getName]]} {
+                miss "scan chain $chain: holds the spare [$object getName]"
+            }
             if {[info exists clock_of([$object getName])]} {
                 lappend clocks $clock_of([$object getName])
             } else {
@@ -464,4 +493,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
     exit 1
 }
-puts "check floorplan: outline, utilization, SRAMs, keep-outs, lanes, $signal_pins pins, taps, layers and scan meet the targets"
+puts "check floorplan: outline, utilization, SRAMs, keep-outs, lanes, $signal_pins pins, taps, layers, scan and $spare_flops spare flops meet the targets"

@@ -34,11 +34,73 @@ foreach line [split $messages "\n"] {
     }
 }
 
+# A spare flop's clock pin is held by a tie, so it shows as an unclocked
+# register and its inputs as unconstrained endpoints. Those pins of spares
+# are counted and left out, and any other line of the report is a failure.
+proc tied_spare {pin_name} {
+    set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+    if {$inst eq "NULL" || ![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
-set unconstrained [string trim [sta::redirect_string_end]]
-if {$unconstrained ne ""} {
-    lappend failures "timing: [lindex [split $unconstrained "\n"] 0]"
+set setup_report [string trim [sta::redirect_string_end]]
+set heading ""
+set spare_pins 0
+set setup_misses 0
+foreach line [split $setup_report "\n"] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[regexp {^Warning: There (are|is) \d+ (unclocked register/latch pins?|unconstrained endpoints?)\.$} $line]} {
+        set heading $line
+        continue
+    }
+    if {$heading ne "" && [regexp {^\s+(\S+)$} $line -> pin_name] && [tied_spare $pin_name]} {
+        incr spare_pins
+        continue
+    }
+    incr setup_misses
+    if {$setup_misses <= 5} {
+        lappend failures "timing: [expr {$heading eq "" ? "" : "$heading "}][string trim $line]"
+    }
+}
+if {$setup_misses > 5} {
+    lappend failures "timing: [expr {$setup_misses - 5}] more lines of check_setup"
+}
+
+# Spare flops against the plan that the spare stage keeps in the database
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        incr spare_flops
+    }
+}
+set plan [odb::dbStringProperty_find $block spare_plan]
+set planned_flops 0
+if {$plan eq "NULL"} {
+    lappend failures "spares: no spare plan in the database"
+} else {
+    foreach {name master} [$plan getValue] {
+        if {[string match sg13g2_sdf* $master]} {
+            incr planned_flops
+        }
+    }
+}
+if {$spare_flops != $planned_flops} {
+    lappend failures "spares: $spare_flops spare flops, $planned_flops planned"
 }
 
 # ----------------------------------------------------------------------------
@@ -128,4 +190,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
     exit 1
 }
-puts "check $mode: constraints, endpoints, [llength $macros] macros and [llength $supplies] supplies clean"
+puts "check $mode: constraints, endpoints, [llength $macros] macros and [llength $supplies] supplies clean, $spare_flops spare flops of $planned_flops planned with tied clocks ($spare_pins pins left out)"

@@ -13,8 +13,8 @@
 
 POWER_DIR      ?= build/power
 POWER_SIGNOFF  ?= build/signoff/guthrie_pdu
-POWER_DATABASE ?= build/guthrie_pdu/final.odb
-POWER_SPEF     ?= build/guthrie_pdu/parasitics/typ.spef
+POWER_DATABASE ?= $(TOP_DIR)/final.odb
+POWER_SPEF     ?= $(TOP_DIR)/parasitics/typ.spef
 POWER_SRAMS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 POWER_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 POWER_RTL       = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/guthrie_pdu.json'))['files']))")
@@ -32,7 +32,7 @@ power-activity:
 	verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -j 4 \
 	    --top-module activity_top -Mdir $(POWER_DIR)/obj \
 	    $(POWER_RTL) tb/pdu_reference.sv tb/guthrie_pdu_tb.sv \
-	    scripts/power/activity_top.v scripts/power/clock_gate_cell.v \
+	    scripts/power/activity_top.v scripts/power/clock_gate_cell.v scripts/power/tie_cells.v \
 	    $(foreach sram,$(POWER_SRAMS),$(POWER_SRAM_DIR)/verilog/$(sram).v) \
 	    $(POWER_SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(POWER_SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -47,7 +47,7 @@ power-breakdown:
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/power/breakdown.py --instances $(POWER_SIGNOFF)/power/instances.tsv \
 	    --netlist $(POWER_SIGNOFF)/layout/final.v $(if $(wildcard $(POWER_DIR)/activity.tsv),--activity $(POWER_DIR)/activity.tsv) \
-	    --units $(POWER_DIR)/units.tsv --groups $(POWER_DIR)/groups.tsv
+	    --spare-groups $(SPARES_TOP_GROUPS) --units $(POWER_DIR)/units.tsv --groups $(POWER_DIR)/groups.tsv
 	CLOCK_DATABASE=$(POWER_DATABASE) CLOCK_LIBERTY="$(POWER_LIBERTY)" CLOCK_SPEF=$(POWER_SPEF) \
 	    CLOCK_REPORT=$(POWER_DIR)/clock_tree.tsv openroad -python -no_init -exit scripts/power/clock_tree.py \
 	    > $(POWER_DIR)/clock_tree.log 2>&1 || { tail -5 $(POWER_DIR)/clock_tree.log; exit 1; }
@@ -85,4 +85,18 @@ power-selftest:
 	    --clocks clk --units $(POWER_DIR)/selftest/open_units.tsv --groups $(POWER_DIR)/selftest/open_groups.tsv 2>/dev/null \
 	    || [ -e $(POWER_DIR)/selftest/open_groups.tsv ]; then \
 	    echo "power-selftest: breakdown.py passed an unclocked register"; status=1; fi; \
+	python3 scripts/power/breakdown.py --instances $(SPARES_CASES)/tiny_spares_instances.tsv \
+	    --netlist $(SPARES_CASES)/tiny_spares_final.v --clocks clk --spare-groups 1 \
+	    --units $(POWER_DIR)/selftest/spare_units.tsv --groups $(POWER_DIR)/selftest/spare_groups.tsv > /dev/null \
+	    || { echo "power-selftest: breakdown.py failed on a planned spare group"; status=1; }; \
+	if python3 scripts/power/breakdown.py --instances $(SPARES_CASES)/tiny_spares_instances.tsv \
+	    --netlist $(SPARES_CASES)/tiny_spares_final.v --clocks clk --spare-groups 2 \
+	    --units $(POWER_DIR)/selftest/spare2_units.tsv --groups $(POWER_DIR)/selftest/spare2_groups.tsv 2>/dev/null \
+	    || [ -e $(POWER_DIR)/selftest/spare2_groups.tsv ]; then \
+	    echo "power-selftest: breakdown.py passed a missing spare group"; status=1; fi; \
+	if python3 scripts/power/breakdown.py --instances $(SPARES_CASES)/tiny_spares_instances.tsv \
+	    --netlist $(SPARES_CASES)/tiny_spares_open.v --clocks clk --spare-groups 1 \
+	    --units $(POWER_DIR)/selftest/tied_units.tsv --groups $(POWER_DIR)/selftest/tied_groups.tsv 2>/dev/null \
+	    || [ -e $(POWER_DIR)/selftest/tied_groups.tsv ]; then \
+	    echo "power-selftest: breakdown.py passed a tied clock outside the spares"; status=1; fi; \
 	[ $$status = 0 ] && echo "power-selftest: PASS"; exit $$status

@@ -29,9 +29,34 @@ initialize_floorplan \
 
 source $::env(FLOW_DIR)/tracks.tcl
 
+# ----------------------------------------------------------------------------
+# Netlist clean-up
+# ----------------------------------------------------------------------------
+
+# Tie repair gives every load a tie of its own and deletes the original,
+# and it deletes a tie without loads. The eight pairs of revision ties
+# must stay as they are, so they are held first.
+set revision_ties [get_cells u_registers.revision_bits*.u_bit.u_*]
+if {[llength $revision_ties] != 16} {
+    error "floorplan.tcl: [llength $revision_ties] revision ties, not 16"
+}
+set_dont_touch $revision_ties
+
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 remove_buffers
+
+# Each used tie drives one input, its bit's read-data gate, and the other
+# tie of the pair drives nothing
+set tie_loads {}
+foreach tie [get_cells u_registers.revision_bits*.u_bit.u_*] {
+    set output [lindex [get_pins -of_objects $tie -filter "direction == output"] 0]
+    lappend tie_loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+}
+if {[lsort $tie_loads] ne [concat [lrepeat 8 0] [lrepeat 8 1]]} {
+    error "floorplan.tcl: revision tie loads after tie repair are $tie_loads"
+}
+puts "revision ties: [llength $tie_loads] held through tie repair"
 
 # Plan coordinates are taken from the core's south-west corner and snapped
 # to whole sites and rows.

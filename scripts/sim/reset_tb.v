@@ -28,6 +28,7 @@ module reset_tb;
     wire         dma_place_valid;
     wire         pm_switched_idle;
 
+    reg  [31:0]  expected_id;
     reg          checking;
     integer      errors;
     integer      cycles;
@@ -167,7 +168,11 @@ module reset_tb;
             errors = errors + 1;
         end
 
-        // ID register, functional revision 0x01 of the release 1.3 ECO
+        // ID register, revision 0x01 unless +id gives the value after a
+        // metal-only revision change
+        if (!$value$plusargs("id=%h", expected_id)) begin
+            expected_id = 32'h4750_0101;
+        end
         @(negedge pclk);
         apb_paddr = 12'h000;
         apb_psel = 1'b1;
@@ -179,10 +184,11 @@ module reset_tb;
             wait_cycles = wait_cycles + 1;
             @(posedge pclk);
         end
-        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h4750_0101) begin
-            $display("ID read: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata);
+        if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== expected_id) begin
+            $display("ID read: pready %b pslverr %b prdata %h, expected %h", apb_pready, apb_pslverr, apb_prdata, expected_id);
             errors = errors + 1;
         end
+        $display("ID read %h", apb_prdata);
         @(negedge pclk);
         apb_psel = 1'b0;
         apb_penable = 1'b0;

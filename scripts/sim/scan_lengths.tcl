@@ -5,7 +5,7 @@
 
 # Every chain is followed from its scan_in port to its scan_out port, one
 # scan flop at a time through the SCD pins. A chain that does not reach its
-# port, forks or leaves flops out stops the script.
+# port, forks or leaves flops other than spares out stops the script.
 
 read_db $::env(SIM_DATABASE)
 set block [ord::get_db_block]
@@ -14,8 +14,12 @@ set block [ord::get_db_block]
 # Netlist walks
 # ----------------------------------------------------------------------------
 
+proc is_scan_flop_master {name} {
+    string match sg13g2_sdf* $name
+}
+
 proc is_scan_flop {inst} {
-    string match sg13g2_sdf* [[$inst getMaster] getName]
+    is_scan_flop_master [[$inst getMaster] getName]
 }
 
 proc is_block {inst} {
@@ -135,17 +139,42 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts "chain $chain: $length flops"
 }
 
-# Every scan flop of the level sits on exactly one chain
+# Every scan flop of the level but a spare sits on exactly one chain. The
+# spares are counted against the plan that the spare stage keeps in the
+# database.
 set flop_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        if {[dict exists $flops_seen [$inst getName]]} {
+            error "scan_lengths: spare [$inst getName] on chain [dict get $flops_seen [$inst getName]]"
+        }
+        incr spare_count
+    } else {
         incr flop_count
     }
 }
 if {$flop_count != [dict size $flops_seen]} {
     error "scan_lengths: [dict size $flops_seen] of $flop_count scan flops on the chains"
 }
-puts "scan flops: $flop_count, all on chains"
+
+set plan [odb::dbStringProperty_find $block spare_plan]
+if {$plan eq "NULL"} {
+    error "scan_lengths: no spare plan in the database"
+}
+set planned 0
+foreach {name master} [$plan getValue] {
+    if {[is_scan_flop_master $master]} {
+        incr planned
+    }
+}
+if {$spare_count != $planned} {
+    error "scan_lengths: $spare_count spare flops, $planned planned"
+}
+puts "scan flops: $flop_count, all on chains, and $spare_count spare flops off the chains as planned"
 
 set file [open $::env(SIM_LENGTHS) w]
 foreach length $lengths {
