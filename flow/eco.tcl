@@ -264,7 +264,10 @@ proc buffer_clock_slew {round} {
 # the ECO. Each round therefore takes the gates whose registers lie on port
 # paths and, where those registers reach more than 0.3 ns from the mean at
 # slow, moves the gate's hanging buffer to the driver that puts their
-# midrange on the mean (macro_clocks.tcl).
+# midrange on the mean (macro_clocks.tcl). A midrange within 0.015 ns of
+# the mean is left: release 1.3's beat gate was left at 0.026 ns off in
+# its last round, and its registers spread over 0.765 ns, so it signed off
+# at 0.424 ns against revision B's 0.400 ns.
 proc correct_port_gates {} {
     set block [ord::get_db_block]
     set ports [data_ports]
@@ -311,7 +314,7 @@ proc correct_port_gates {} {
         set error [expr {($early + $late) / 2.0 - $mean_arrival}]
         puts [format "eco port gates: %s, %d registers on port paths at %.3f to %.3f ns, mean %.3f ns" \
                   [$inst getName] [llength $on_port] $early $late $mean_arrival]
-        if {$reach <= 0.3 || abs($error) <= 0.05} {
+        if {$reach <= 0.3 || abs($error) <= 0.015} {
             continue
         }
         lassign [clock_tree [$root getName]] drivers registers
@@ -337,12 +340,15 @@ proc correct_port_gates {} {
 # gets its clock pin behind a chain of sg13g2_buf_4 beside it, one for each
 # 0.1 ns that it lacks (three at most), if it stays off port paths, and as
 # many as keep 0.2 ns a buffer and 0.1 ns more on its outputs and 0.06 ns
-# of hold at fast a buffer and 0.1 ns more at its data input. That hold
+# of hold at fast a buffer and 0.03 ns more at its data input. That hold
 # leaves out the register's own loop, which its clock does not change, and
 # the scan data input, which is left to hold repair since shift paths carry
 # no functional setup: in route14's second round the decision stage's
 # d_task registers were left with 0.15 to 0.19 ns of hold, too little for
-# the three buffers that they lacked. The aim is repair's.
+# the three buffers that they lacked. Release 1.3 kept 0.1 ns of hold
+# there, which left d_task[5] at +0.030 ns of setup with 0.150 ns of hold
+# and 5.5 ns on its outputs, so the hold kept is now the sign-off margin
+# and hold repair, which follows, covers the rest. The aim is repair's.
 proc skew_endpoints {round aim} {
     set ports [data_ports]
     # A search frees the path ends of the one before, so the endpoints and
@@ -383,7 +389,7 @@ proc skew_endpoints {round aim} {
             }
         }
         set stages [expr {min(3, int(ceil($lack / 0.1)),
-                              int(floor(($outputs - 0.1) / 0.2)), int(floor(($hold - 0.1) / 0.06)))}]
+                              int(floor(($outputs - 0.1) / 0.2)), int(floor(($hold - 0.03) / 0.06)))}]
         if {$stages < 1} {
             puts [format "eco useful skew: %s (%.3f ns) left, outputs %.3f ns, hold %.3f ns at fast" $name $slack $outputs $hold]
             continue
@@ -406,18 +412,26 @@ proc skew_endpoints {round aim} {
 # Slew and load limits
 # ----------------------------------------------------------------------------
 
-# Pins over their slew or capacitance limit after design repair, read from
-# the report, as the sign-off names them
-proc limit_violators {check} {
+# Pins above a share of their slew or capacitance limit, read from the
+# timer's full list, as the sign-off names them. Release 1.3 met every
+# limit in the ECO's last round, but six sg13g2_buf_1 drivers of global
+# placement came back from extraction at 270 to 299 fF against 300 fF,
+# since their routes detour round the SRAM rows at 2.3 times their
+# estimates. Revision B holds every pin to 90% at sign-off, so the rounds
+# act on pins above 85%.
+set ::eco_limit_pct 85.0
+proc limit_violators {check {pct 100.0}} {
     sta::redirect_string_begin
-    report_check_types $check -violators
+    report_check_types $check -max_count 100000000 -digits 6 -no_line_splits
     set pins {}
     foreach line [split [sta::redirect_string_end] \n] {
-        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name]} {
-            lappend pins $name
+        if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+ \((MET|VIOLATED)\)$} $line - name limit value]} {
+            if {$limit > 0.0 && 100.0 * $value / $limit > $pct} {
+                lappend pins $name
+            }
         }
     }
-    return $pins
+    return [lsort -unique $pins]
 }
 
 # Design repair judges a net from its Steiner tree, so a net that routes
@@ -432,13 +446,13 @@ proc buffer_limits {round} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set count 0
-    foreach name [limit_violators -max_slew] {
+    foreach name [limit_violators -max_slew $::eco_limit_pct] {
         set pin [sta::find_pin $name]
         if {$pin eq "" || [get_property $pin direction] ne "input"} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
@@ -446,15 +460,15 @@ proc buffer_limits {round} {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name slew_${round}_$count -net_name net_slew_${round}_$count
-        puts "eco limits: $name over its slew limit, buffered beside it"
+        puts "eco limits: $name over $::eco_limit_pct% of its slew limit, buffered beside it"
     }
-    foreach name [limit_violators -max_capacitance] {
+    foreach name [limit_violators -max_capacitance $::eco_limit_pct] {
         set pin [sta::find_pin $name]
         if {$pin eq "" || [get_property $pin direction] ne "output"} {
             continue
         }
         set driver [sta::sta_to_db_pin $pin]
-        if {$driver eq "NULL" || [$driver getNet] eq "NULL"} {
+        if {$driver eq "NULL" || [$driver getNet] eq "NULL" || [[$driver getNet] getSigType] eq "CLOCK"} {
             continue
         }
         lassign [$driver getAvgXY] found dx dy
@@ -468,7 +482,7 @@ proc buffer_limits {round} {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $loads \
             -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
             -buffer_name load_${round}_$count -net_name net_load_${round}_$count
-        puts "eco limits: $name over its capacitance limit, its [llength $loads] loads behind a new buffer beside it"
+        puts "eco limits: $name over $::eco_limit_pct% of its capacitance limit, its [llength $loads] loads behind a new buffer beside it"
     }
     puts "eco limits: $count buffers"
 }
@@ -549,20 +563,21 @@ report_paths
 # that the best one becomes the stage's database, filled by a session of
 # its own when it is not the last. A round whose detailed route fails is
 # dropped in the same way once an earlier round is kept. Rounds stop when
-# setup and hold meet their goals below and no pin is over its slew or
-# capacitance limit, when a round gains less than 20 ps, or after
+# setup and hold meet their goals below and no pin is above 90% of its
+# slew or capacitance limit, when a round gains less than 20 ps, or after
 # ECO_ROUNDS rounds. The first
 # round is always kept, since the routed input has no hold repair. A pin
-# over its limit counts as 0.1 ns of miss: a rebuild of release 1.1 on
-# another machine met setup and hold in its first round, stopped there,
-# and kept three drivers at 311 fF against 300 fF at slow, whose routes
-# came back longer than their estimates, so the sign-off failed on them.
-# Setup and hold count as met only with a margin that covers a rebuild on
-# another machine: release 1.1's rebuild there moved the sign-off's setup
-# in func and sw_off by up to 0.015 ns and hold by up to 0.004 ns at fast,
-# so a round is judged against 0.03 ns of setup and 0.01 ns of hold.
-set ::eco_setup_goal 0.03
-set ::eco_hold_goal  0.01
+# above 90% of its limit counts as 0.1 ns of miss: a rebuild of release
+# 1.1 on another machine met setup and hold in its first round, stopped
+# there, and kept three drivers at 311 fF against 300 fF at slow, whose
+# routes came back longer than their estimates.
+# The goals are revision B's margins, 0.100 ns of setup and 0.030 ns of
+# hold, with what a rebuild on another machine can take: release 1.1's
+# rebuild there moved the sign-off's setup in func and sw_off by up to
+# 0.015 ns and hold by up to 0.004 ns at fast. Release 1.3's last round
+# stopped at its goal of 0.03 ns and signed off at 0.030 ns.
+set ::eco_setup_goal 0.13
+set ::eco_hold_goal  0.04
 proc round_score {setup hold limits} {
     return [expr {min($setup - $::eco_setup_goal, 0.0) + min($hold - $::eco_hold_goal, 0.0) - 0.1 * $limits}]
 }
@@ -690,7 +705,7 @@ while {1} {
     report_paths
     set setup [eco_worst slow max]
     set hold  [expr {min([eco_worst slow min], [eco_worst fast min])}]
-    set limits [expr {[violators -max_slew] + [violators -max_capacitance]}]
+    set limits [expr {[llength [limit_violators -max_slew 90.0]] + [llength [limit_violators -max_capacitance 90.0]]}]
     set score [round_score $setup $hold $limits]
     puts [format "eco round %d setup %.3f hold %.3f limits %d score %.3f antennas %d" $eco_round $setup $hold $limits $score $antennas]
     set gain [expr {$score - $best_score}]
@@ -733,6 +748,7 @@ if {$best_violations > 0 || $best_unrouted > 0} {
 # Fill. The last round is in this session; an earlier kept round is read
 # and filled by a session of its own.
 if {$best_round == $eco_round} {
+    source $::env(FLOW_DIR)/spare_count.tcl
     filler_placement $::env(FLOW_FILL_CELLS)
     global_connect
     check_placement -verbose
@@ -744,6 +760,7 @@ if {$best_round == $eco_round} {
         "set ::clock_tree_built 1" \
         "set stage_input $level_dir/eco_best.odb" \
         "source $::env(FLOW_DIR)/load.tcl" \
+        "source $::env(FLOW_DIR)/spare_count.tcl" \
         "filler_placement {$::env(FLOW_FILL_CELLS)}" \
         "global_connect" \
         "check_placement -verbose" \

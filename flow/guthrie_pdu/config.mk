@@ -113,6 +113,10 @@ export SETUP_REPAIR_TEST_MODE = 0
 # repair, which then runs once more (flow/cts.tcl)
 export CTS_REMOVE_CHAINS = 1
 
+# Rounds of the routed repair (flow/eco.tcl). Release 1.3 took three to
+# reach 0.03 ns of setup, and revision B aims at 0.13 ns.
+export ECO_ROUNDS = 5
+
 # Estimates at the extraction's capacitance per corner (flow/wire_rc.tcl)
 export WIRE_CAP_SCALE = slow 1.12 fast 0.88
 

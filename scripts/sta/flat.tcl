@@ -1,6 +1,6 @@
 # ============================================================================
 # flat.tcl
-# Both levels' netlists and parasitics in one sta session
+# Netlists and parasitics of one or both levels
 # ============================================================================
 
 set corners [dict keys $::env(STA_LIBERTY)]
@@ -15,17 +15,37 @@ dict for {corner libraries} $::env(STA_LIBERTY) {
     }
 }
 
-read_verilog $::env(STA_LANE_NETLIST)
-read_verilog $::env(STA_TOP_NETLIST)
-link_design guthrie_pdu
-
-set lanes [get_cells -filter "ref_name == pdu_lane" *]
-if {[llength $lanes] != 4} {
-    error "flat: [llength $lanes] instances of pdu_lane in the top's netlist, not 4"
-}
-foreach lane $lanes {
-    if {![get_property $lane is_hierarchical]} {
-        error "flat: [get_full_name $lane] is not linked to the lane's netlist"
+# With STA_LEVEL set, that level is read alone, and the top takes the lanes
+# from the timing models in its libraries.
+if {[info exists ::env(STA_LEVEL)]} {
+    set level $::env(STA_LEVEL)
+    read_verilog $::env(STA_NETLIST)
+    link_design $level
+    set spef  $::env(STA_SPEF)
+    set lanes {}
+    set models 0
+    foreach lane [get_cells -quiet -filter "ref_name == pdu_lane" *] {
+        if {[get_lib_cells -quiet -of_objects $lane] ne ""} {
+            incr models
+        }
+    }
+    if {$level eq "guthrie_pdu" && $models != 4} {
+        error "flat: $models instances of pdu_lane linked to the lane's timing model, not 4"
+    }
+} else {
+    set level guthrie_pdu
+    read_verilog $::env(STA_LANE_NETLIST)
+    read_verilog $::env(STA_TOP_NETLIST)
+    link_design $level
+    set spef  $::env(STA_TOP_SPEF)
+    set lanes [get_cells -filter "ref_name == pdu_lane" *]
+    if {[llength $lanes] != 4} {
+        error "flat: [llength $lanes] instances of pdu_lane in the top's netlist, not 4"
+    }
+    foreach lane $lanes {
+        if {![get_property $lane is_hierarchical]} {
+            error "flat: [get_full_name $lane] is not linked to the lane's netlist"
+        }
     }
 }
 
@@ -103,11 +123,11 @@ proc read_parasitics {corner file args} {
     read_spef -name $corner {*}$args $file
 }
 
-# Each corner's parasitics hold the top's SPEF and the lane's SPEF once
-# under every lane instance. A second read without -name would replace the
-# first, so the set is named and given to the scene afterwards.
+# Each corner's parasitics hold the level's SPEF and, when flat, the lane's
+# SPEF once under every lane instance. A second read without -name would
+# replace the first, so the set is named and given to the scene afterwards.
 foreach corner $corners {
-    read_parasitics $corner [dict get $::env(STA_TOP_SPEF) $corner]
+    read_parasitics $corner [dict get $spef $corner]
     foreach lane $lanes {
         read_parasitics $corner [dict get $::env(STA_LANE_SPEF) $corner] -path [get_full_name $lane]
     }

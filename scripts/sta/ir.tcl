@@ -6,7 +6,7 @@
 package require json
 
 # Sign-off measures each level at the workload's own power. Drop scales with
-# current, so the 2% limit at 1.25 times that power is 1.6% here, shared as
+# current, so the 2% limit at 1.25 times that power is 1.6% here, split as
 # 0.5% in the lane and 1.1% at the top.
 set scale       1.25
 set limit_pct   2.0
@@ -35,9 +35,8 @@ foreach {level folder} [list pdu_lane $::env(STA_LANE_SIGNOFF) guthrie_pdu $::en
     set stream [open $path]
     set report [json::json2dict [read $stream]]
     close $stream
-    # The top's figures come from its own run or from its ECO's
-    if {[dict get $report name] ni [list $level ${level}_eco]} {
-        puts "sta ir: FAIL, $path reports [dict get $report name], not $level"
+    if {[dict get $report top] ne $level} {
+        puts "sta ir: FAIL, $path reports [dict get $report top], not $level"
         exit 1
     }
     if {![dict exists $report checks ir]} {

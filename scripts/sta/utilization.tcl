@@ -10,9 +10,15 @@ set target 0.56
 set band   0.005
 
 # Cells with signal pins and taps count, as in the sign-off placement
-# figure. Fill and decap cells do not.
+# figure. Fill and decap cells do not. Spare cells (spare_g*) and the
+# revision byte's ties have signal pins, so they count, and their share is
+# given apart: {area spare_area spares revision_area revision_ties}.
 proc cell_area {block} {
     set area 0.0
+    set spare_area 0.0
+    set spares 0
+    set revision_area 0.0
+    set revision_ties 0
     set units [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -25,11 +31,20 @@ proc cell_area {block} {
                 set counted 1
             }
         }
-        if {$counted} {
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+        if {!$counted} {
+            continue
+        }
+        set cell [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
+        set area [expr {$area + $cell}]
+        if {[string match spare_g* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $cell}]
+            incr spares
+        } elseif {[string match *revision_bits*.u_bit.u_* [$inst getName]]} {
+            set revision_area [expr {$revision_area + $cell}]
+            incr revision_ties
         }
     }
-    return $area
+    return [list $area $spare_area $spares $revision_area $revision_ties]
 }
 
 # ----------------------------------------------------------------------------
@@ -43,7 +58,7 @@ if {[$lane_block getName] ne "pdu_lane"} {
     puts "sta utilization: FAIL, $::env(STA_LANE_DATABASE) holds [$lane_block getName], not pdu_lane"
     exit 1
 }
-set lane_cells [cell_area $lane_block]
+lassign [cell_area $lane_block] lane_cells lane_spare_area lane_spares
 
 # ----------------------------------------------------------------------------
 # Top level
@@ -69,7 +84,7 @@ foreach inst [$block getInsts] {
         set sram_area [expr {$sram_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
     }
 }
-set top_cells [cell_area $block]
+lassign [cell_area $block] top_cells top_spare_area top_spares revision_area revision_ties
 
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($units * $units)}]
@@ -84,6 +99,9 @@ puts [format "sta utilization top cells      %10.0f um2" $top_cells]
 puts [format "sta utilization SRAMs          %10.0f um2 (%d macros)" $sram_area $srams]
 puts [format "sta utilization lane cells     %10.0f um2 (%d lanes of %.0f um2)" \
     [expr {$lanes * $lane_cells}] $lanes $lane_cells]
+puts [format "sta utilization spare cells    %10.0f um2 (%d at the top, %d in each lane, counted above)" \
+    [expr {$top_spare_area + $lanes * $lane_spare_area}] $top_spares $lane_spares]
+puts [format "sta utilization revision ties  %10.0f um2 (%d, counted above)" $revision_area $revision_ties]
 puts [format "sta utilization core           %10.0f um2 (%.2f x %.2f um)" \
     $core_area [expr {[$core dx] / double($units)}] [expr {[$core dy] / double($units)}]]
 puts [format "sta utilization %.2f%% (target %.1f%% to %.1f%%)" [expr {100 * $utilization}] \
