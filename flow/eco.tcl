@@ -340,15 +340,20 @@ proc correct_port_gates {} {
 # gets its clock pin behind a chain of sg13g2_buf_4 beside it, one for each
 # 0.1 ns that it lacks (three at most), if it stays off port paths, and as
 # many as keep 0.2 ns a buffer and 0.1 ns more on its outputs and 0.06 ns
-# of hold at fast a buffer and 0.03 ns more at its data input. That hold
+# of hold at fast a buffer at its data input. That hold
 # leaves out the register's own loop, which its clock does not change, and
 # the scan data input, which is left to hold repair since shift paths carry
 # no functional setup: in route14's second round the decision stage's
 # d_task registers were left with 0.15 to 0.19 ns of hold, too little for
 # the three buffers that they lacked. Release 1.3 kept 0.1 ns of hold
 # there, which left d_task[5] at +0.030 ns of setup with 0.150 ns of hold
-# and 5.5 ns on its outputs, so the hold kept is now the sign-off margin
-# and hold repair, which follows, covers the rest. The aim is repair's.
+# and 5.5 ns on its outputs. A trial of revision B's RTL with that rule
+# stopped at -0.274 ns, its stage D registers left with 0.11 to 0.15 ns of
+# hold, and d_exp[1] left with 0.245 ns on its outputs. The skew now
+# spends the hold down to zero, which hold repair then restores in the same
+# round. The register's own loop (the ExpCmdSN update for d_exp) keeps its
+# setup whatever the clock, so it no longer counts against the outputs.
+# The aim is repair's.
 proc skew_endpoints {round aim} {
     set ports [data_ports]
     # A search frees the path ends of the one before, so the endpoints and
@@ -376,8 +381,17 @@ proc skew_endpoints {round aim} {
         }
         set lack   [expr {$aim - $slack}]
         set name   [$inst getName]
-        set launch [lindex [find_timing_paths -from [pin_of $clock] -path_delay max -corner slow] 0]
-        set outputs [expr {$launch eq "" ? 1e9 : [get_property $launch slack]}]
+        # The register's own loop keeps its setup whatever its clock, so
+        # only paths to other registers count against its outputs
+        set outputs 1e9
+        foreach launch [find_timing_paths -from [pin_of $clock] -path_delay max -corner slow \
+                            -group_path_count 20 -endpoint_path_count 1] {
+            set end [sta::sta_to_db_pin [[$launch vertex] pin]]
+            if {$end ne "NULL" && $end ne "" && [$end getInst] eq $inst} {
+                continue
+            }
+            set outputs [expr {min($outputs, [get_property $launch slack])}]
+        }
         # A register's own loop through its enable multiplexer keeps its hold
         # whatever its clock, so only other startpoints count
         set own [get_full_name [pin_of $clock]]
@@ -389,7 +403,7 @@ proc skew_endpoints {round aim} {
             }
         }
         set stages [expr {min(3, int(ceil($lack / 0.1)),
-                              int(floor(($outputs - 0.1) / 0.2)), int(floor(($hold - 0.03) / 0.06)))}]
+                              int(floor(($outputs - 0.1) / 0.2)), int(floor($hold / 0.06)))}]
         if {$stages < 1} {
             puts [format "eco useful skew: %s (%.3f ns) left, outputs %.3f ns, hold %.3f ns at fast" $name $slack $outputs $hold]
             continue

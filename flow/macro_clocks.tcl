@@ -7,7 +7,8 @@
 # against the registers by estimate, which clocked the SRAMs about 1 ns after
 # the registers round them. Their clock pins are therefore taken off the
 # clock net before the tree is built, and each is hung afterwards on the
-# tree net that reaches the slow corner's target for it.
+# tree net that reaches the slow corner's target for it. Registers named in
+# CTS_REGISTER_LEAD are taken off and hung the same way, in groups.
 
 proc iterm_pin {iterm} {
     return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -57,7 +58,42 @@ proc detach_macro_clocks {} {
         }
     }
     puts "macro clocks: [llength $detached] pins taken off the clock nets"
+
+    # Registers with a lead of their own
+    set registers 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [is_clock_gate $inst] || [register_lead $inst] eq ""} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getName] ni $clock_nets} {
+                continue
+            }
+            lappend detached [list $iterm [$net getName]]
+            $iterm disconnect
+            incr registers
+        }
+    }
+    puts "macro clocks: $registers register clock pins taken off the clock nets"
     return $detached
+}
+
+# The entry of CTS_REGISTER_LEAD that names an instance, or ""
+proc register_entry {inst} {
+    if {![info exists ::env(CTS_REGISTER_LEAD)]} {
+        return ""
+    }
+    foreach {pattern value} $::env(CTS_REGISTER_LEAD) {
+        if {[string match $pattern [$inst getName]]} {
+            return [list $pattern $value]
+        }
+    }
+    return ""
+}
+
+proc register_lead {inst} {
+    return [lindex [register_entry $inst] 1]
 }
 
 proc median {values} {
@@ -120,9 +156,14 @@ proc local_arrival {registers x y} {
 }
 
 # A pin's lead: the third field of its entry where there is one (a clock
-# gate's own tree), else what CTS_MACRO_LEAD gives for its master
+# gate's own tree), else what CTS_REGISTER_LEAD gives for its instance or
+# CTS_MACRO_LEAD for its master
 proc macro_lead {entry} {
     lassign $entry iterm clock_net lead
+    if {$lead ne ""} {
+        return $lead
+    }
+    set lead [register_lead [$iterm getInst]]
     if {$lead ne ""} {
         return $lead
     }
@@ -243,12 +284,79 @@ proc pin_reference {entry registers x y} {
     return [local_arrival $registers $x $y]
 }
 
+proc centroid {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+}
+
+# The detached pins in the groups that share a hanging buffer: one pin
+# each, but the registers of one clock and one CTS_REGISTER_LEAD entry
+# sorted across the longer side of their spread and split evenly into
+# groups within the kit's fanout limit of 8
+proc hanging_groups {detached} {
+    set groups {}
+    set rows [dict create]
+    foreach entry $detached {
+        set inst [[lindex $entry 0] getInst]
+        if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+            lappend groups [list $entry [list [lindex $entry 0]]]
+        } else {
+            dict lappend rows [list [lindex $entry 1] [register_entry $inst]] $entry
+        }
+    }
+    dict for {key entries} $rows {
+        set placed {}
+        foreach entry $entries {
+            lassign [[lindex $entry 0] getAvgXY] found x y
+            lappend placed [list $entry $x $y]
+        }
+        set xs [lmap item $placed {lindex $item 1}]
+        set ys [lmap item $placed {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set placed [lsort -integer -index $axis $placed]
+        set total  [llength $placed]
+        set count  [expr {($total + 7) / 8}]
+        for {set index 0} {$index < $count} {incr index} {
+            set group [lrange $placed [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+            lappend groups [list [lindex $group 0 0] [lmap item $group {lindex $item 0 0}]]
+        }
+    }
+    return $groups
+}
+
+# Tree outputs within CTS_REGISTER_REACH um of a point, or all of them
+# where none is. A register group hung on a driver 1,081 um away lost
+# 0.14 ns to the slow edge of its long wire in a trial.
+proc drivers_within {drivers x y} {
+    set reach [expr {$::env(CTS_REGISTER_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set near {}
+    foreach driver $drivers {
+        lassign [$driver getAvgXY] found dx dy
+        if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+            lappend near $driver
+        }
+    }
+    return [expr {[llength $near] > 0 ? $near : $drivers}]
+}
+
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
 # Each pin's target is the median slow-corner arrival of its clock's ungated
 # registers round it (for a gate on port paths, their mean over the tree),
 # less its lead. It is hung on the nearest driver
 # through a buffer of its own beside the tree buffer, so that a long wire to
 # it never slows the tree: a lane hung straight on the trunk held half the
-# registers 0.6 ns late in the first routed top.
+# registers 0.6 ns late in the first routed top. A group of registers takes
+# its target at its centroid and shares one buffer.
 proc attach_macro_clocks {detached} {
     if {[llength $detached] == 0} {
         return
@@ -261,22 +369,31 @@ proc attach_macro_clocks {detached} {
     }
 
     set hung {}
-    foreach entry $detached {
-        lassign $entry iterm clock_net
+    foreach group [hanging_groups $detached] {
+        lassign $group entry iterms
+        set clock_net [lindex $entry 1]
         lassign [dict get $trees $clock_net] drivers registers
-        lassign [$iterm getAvgXY] found x y
-        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        lassign [centroid $iterms] x y
+        set name [pin_name [lindex $iterms 0]]
+        if {[llength $iterms] > 1} {
+            append name " and [expr {[llength $iterms] - 1}] more"
+        }
         if {[llength $registers] == 0} {
             error "macro_clocks.tcl: no register on $clock_net for $name"
         }
         set target [expr {[pin_reference $entry $registers $x $y] - [macro_lead $entry]}]
+        if {[register_lead [[lindex $iterms 0] getInst]] ne ""} {
+            set drivers [drivers_within $drivers $x $y]
+        }
         set best [nearest_driver $drivers $x $y $target]
         if {$best eq ""} {
             error "macro_clocks.tcl: no clock buffer with a free output for $name"
         }
         lassign $best driver arrival distance
-        $iterm connect [$driver getNet]
-        lappend hung [list $iterm $driver]
+        foreach iterm $iterms {
+            $iterm connect [$driver getNet]
+        }
+        lappend hung [list $iterms $driver]
         puts [format "macro clocks: %-48s target %.3f ns, %s at %.3f ns, %.0f um" \
                   $name $target [[$driver getInst] getName] $arrival $distance]
     }
@@ -285,11 +402,11 @@ proc attach_macro_clocks {detached} {
     estimate_parasitics -placement
     set buffers 0
     foreach entry $hung {
-        lassign $entry iterm driver
+        lassign $entry iterms driver
         lassign [$driver getAvgXY] found x y
         incr buffers
         insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [get_nets [[$driver getNet] getName]] \
-            -load_pins [list [iterm_pin $iterm]] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -load_pins [lmap iterm $iterms {iterm_pin $iterm}] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clkmacro_$buffers -net_name clknet_macro_$buffers
     }
 }
@@ -310,11 +427,23 @@ proc move_hanging_buffer {buffer drivers x y target} {
     return $best
 }
 
+# The pins below a hanging buffer
+proc hanging_pins {buffer} {
+    set pins {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
 # Once the long wires are buffered and the cells legal, the registers round
 # each pin have moved (0.2 ns on the first trial). Each pin whose effective
 # arrival (its gated registers' median, the midrange of those on port paths
 # for a gate that has them, or its own plus its lead) misses its reference
 # by more than 0.08 ns has its buffer moved to the driver that corrects it.
+# A group of registers is judged once, by its median at its centroid.
 proc correct_macro_clocks {detached} {
     if {[llength $detached] == 0} {
         return
@@ -327,15 +456,18 @@ proc correct_macro_clocks {detached} {
 
     set moved 0
     set errors {}
+    set judged {}
     foreach entry $detached {
         lassign $entry iterm clock_net lead on_port
         set buffer [[[$iterm getNet] getFirstOutput] getInst]
-        if {![string match clkmacro_* [$buffer getName]]} {
+        if {![string match clkmacro_* [$buffer getName]] || [$buffer getName] in $judged} {
             continue
         }
+        lappend judged [$buffer getName]
         lassign [dict get $trees $clock_net] drivers registers
-        lassign [$iterm getAvgXY] found x y
-        set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+        set pins [hanging_pins $buffer]
+        lassign [centroid $pins] x y
+        set arrival [median [lmap pin $pins {get_property [iterm_pin $pin] arrival_max_rise}]]
         if {[llength $on_port] > 0} {
             set effective [midrange [lmap sink $on_port {get_property [iterm_pin $sink] arrival_max_rise}]]
         } elseif {$lead ne ""} {
@@ -348,12 +480,15 @@ proc correct_macro_clocks {detached} {
         if {abs($error) <= 0.08} {
             continue
         }
+        if {[register_lead [$iterm getInst]] ne ""} {
+            set drivers [drivers_within $drivers $x $y]
+        }
         if {[move_hanging_buffer $buffer $drivers $x $y [expr {$arrival - $error}]] ne ""} {
             incr moved
         }
     }
     estimate_parasitics -placement
-    puts [format "macro clocks: %d of %d pins moved, median error %.3f ns before" $moved [llength $errors] [median $errors]]
+    puts [format "macro clocks: %d of %d hanging buffers moved, median error %.3f ns before" $moved [llength $errors] [median $errors]]
 }
 
 # Register clock pins below a gate, through buffers and nested gates

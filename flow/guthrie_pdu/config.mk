@@ -99,6 +99,18 @@ export CTS_TRUNK_PAD  = 0.1
 export CTS_MACRO_RADIUS = 200
 export CTS_MACRO_LEAD   = pdu_lane 1.17 RM_IHPSG13_* 0.30
 
+# The control SRAM's read registers and the early-slot select are hung
+# 0.30 ns ahead of the registers round them, the read registers in groups
+# of up to 8 per buffer. Their paths into the decision stage bound setup
+# (-0.24 and -0.14 ns at release 1.3's tree), while their inputs had at
+# least 2.0 ns to spare and their functional outputs 0.56 ns of hold at
+# the fast corner. A group hung on a tree buffer 1,081 to 1,187 um away
+# took a slow clock edge, which cost 0.14 to 0.17 ns of clock-to-output,
+# so a group takes a tree output within CTS_REGISTER_REACH um.
+export CTS_REGISTER_LEAD  = u_sequencer.u_control_sram.read_data* 0.30 \
+                            u_sequencer.r_use_early* 0.30
+export CTS_REGISTER_REACH = 450
+
 # The clock gates are hung the same way, each with its own tree's latency
 # as its lead
 export CTS_GATE_SCRIPT  = $(FLOW_DIR)/gate_clocks.tcl
