@@ -39,7 +39,7 @@ detailed_placement
 # Revision ties
 # ----------------------------------------------------------------------------
 
-# Each pair goes west of the gate that its used tie drives, the used tie
+# Each pair goes beside the gate that its used tie drives, the used tie
 # next to the gate, and is fixed there. The gate is fixed and held as well,
 # so that repair after the tree can neither move nor resize it away from the
 # pair.
@@ -81,15 +81,58 @@ dict for {bit ties} $revision_bits {
     lassign $used used_tie gate
     $gate setPlacementStatus FIRM
     $gate setDoNotTouch 1
+    lappend revision_pairs $bit $gate $used_tie $unused
+}
+
+# The ties are fixed before legalization, which then moves other cells
+# out of their way. Left movable, a tie was moved 6.24 um off its gate in
+# a trial. A pair goes east of its gate where the west side meets another
+# revision gate or pair.
+proc boxes_overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+set core [$block getCoreArea]
+set taken {}
+foreach {bit gate used_tie unused} $revision_pairs {
     set box [$gate getBBox]
-    set x [$box xMin]
-    foreach tie [list $used_tie $unused] {
-        set x [expr {$x - [[$tie getMaster] getWidth]}]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach {bit gate used_tie unused} $revision_pairs {
+    set box [$gate getBBox]
+    set width [expr {[[$used_tie getMaster] getWidth] + [[$unused getMaster] getWidth]}]
+    set spot ""
+    foreach side {west east} {
+        set x0 [expr {$side eq "west" ? [$box xMin] - $width : [$box xMax]}]
+        set candidate [list $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]
+        if {$x0 < [$core xMin] || $x0 + $width > [$core xMax]} {
+            continue
+        }
+        set clear 1
+        foreach other $taken {
+            if {[boxes_overlap $candidate $other]} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            set spot [list $side $x0]
+            break
+        }
+    }
+    if {$spot eq ""} {
+        error "detail.tcl: no room beside [$gate getName] for the ties of $bit"
+    }
+    lassign $spot side x
+    set ties [expr {$side eq "west" ? [list $unused $used_tie] : [list $used_tie $unused]}]
+    foreach tie $ties {
         $tie setOrient [$gate getOrient]
         $tie setLocation $x [$box yMin]
-        $tie setPlacementStatus PLACED
+        $tie setPlacementStatus FIRM
+        set x [expr {$x + [[$tie getMaster] getWidth]}]
     }
-    lappend revision_pairs $bit $gate $used_tie $unused
+    lassign $spot side x0
+    lappend taken [list $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]
 }
 
 if {[llength $revision_pairs] > 0} {
@@ -98,7 +141,6 @@ if {[llength $revision_pairs] > 0} {
         set gate_box [$gate getBBox]
         set gaps {}
         foreach tie [list $used_tie $unused] {
-            $tie setPlacementStatus FIRM
             set box [$tie getBBox]
             set gap_x [expr {max(0, [$box xMin] - [$gate_box xMax], [$gate_box xMin] - [$box xMax])}]
             set gap_y [expr {max(0, [$box yMin] - [$gate_box yMax], [$gate_box yMin] - [$box yMax])}]

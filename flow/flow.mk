@@ -86,7 +86,7 @@ $(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_place,flow/detail.tcl,$(LANE_DIR
 
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),cts,flow/cts.tcl,$(LANE_DIR)/detail_place.odb flow/macro_clocks.tcl $(LANE_INPUTS)))
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),global_route,flow/global_route.tcl,$(LANE_DIR)/cts.odb $(LANE_INPUTS)))
-$(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_route,flow/detail_route.tcl,$(LANE_DIR)/global_route.odb $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_route,flow/detail_route.tcl,$(LANE_DIR)/global_route.odb flow/incremental.tcl $(LANE_INPUTS)))
 
 # Final database, DEF, netlist and parasitics, then the GDS streamed from
 # the DEF by the flow's KLayout script
@@ -130,7 +130,7 @@ $(eval $(call stage,TOP_RUN,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/detail_place.
 # legalization (flow/global_route.tcl says why)
 TOP_GRT_RUN = $(TOP_RUN) GRT_REPAIR_ESTIMATE=routes
 $(eval $(call stage,TOP_GRT_RUN,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb flow/incremental.tcl flow/wire_rc.tcl $(TOP_INPUTS)))
-$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),detail_route,flow/detail_route.tcl,$(TOP_DIR)/global_route.odb $(TOP_INPUTS)))
+$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),detail_route,flow/detail_route.tcl,$(TOP_DIR)/global_route.odb flow/incremental.tcl $(TOP_INPUTS)))
 
 # Repair on the extracted routed top, rerouted incrementally
 $(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),eco,flow/eco.tcl,$(TOP_DIR)/detail_route.odb flow/incremental.tcl flow/cut_spacing.tcl flow/macro_clocks.tcl $(TOP_INPUTS)))

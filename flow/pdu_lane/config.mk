@@ -72,3 +72,6 @@ export REPAIR_MAX_TRANSITION = 0.40
 
 # Fill: plain fillers, since decap cells break M1.b on this kit
 export FLOW_FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Diode rounds after detailed route (flow/detail_route.tcl)
+export DETAIL_ROUTE_ANTENNA_ROUNDS = 3
