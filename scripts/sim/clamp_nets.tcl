@@ -21,6 +21,34 @@ proc in_clamp {name} {
     return 0
 }
 
+# Repair can buffer a net between two clamp cells, and such a buffer takes
+# the flow's own name, not the clamp's (wire33785 between an inverter and
+# a NOR of u_clamp3 in route20). A net whose loads are clamp cells, or
+# buffers whose outputs in turn reach clamp cells alone, stays inside.
+proc stays_in_clamp {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        # Antenna diodes from routing load the net and drive nothing
+        if {[$master getName] eq "sg13g2_antennanp" || ![$sink isInputSignal]} {
+            continue
+        }
+        if {[in_clamp [[$sink getInst] getName]]} {
+            continue
+        }
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            return 0
+        }
+        set output [[$sink getInst] findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || ![stays_in_clamp [$output getNet]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # ----------------------------------------------------------------------------
 # Lane outputs reach clamp cells alone
 # ----------------------------------------------------------------------------
@@ -67,17 +95,7 @@ foreach inst [$block getInsts] {
             continue
         }
         set net [$iterm getNet]
-        set leaves [expr {[llength [$net getBTerms]] > 0}]
-        foreach sink [$net getITerms] {
-            # Antenna diodes from routing load the net and drive nothing
-            if {[[[$sink getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-                continue
-            }
-            if {[$sink isInputSignal] && ![in_clamp [[$sink getInst] getName]]} {
-                set leaves 1
-            }
-        }
-        if {$leaves} {
+        if {![stays_in_clamp $net]} {
             lappend names [string map {\\ ""} [$net getName]]
         }
     }
