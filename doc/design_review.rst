@@ -525,3 +525,98 @@ minor faults were found and fixed.
      - The route stage's patch timing check
      - passed (route16, route17)
 
+
+6 Findings on layout revision B
+===============================
+
+Layout revision B (Guthrie-PDU Specification, section 15) was read against
+the requirements, the whole plan and the design as released in 1.3 (its
+specification, RTL, stage scripts and project checks) by one reader with
+no part in it, who worked cases through it. Three serious and four minor
+faults were found. No requirement was eased.
+
+.. list-table:: Findings DR-32 to DR-38
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - DR
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-32
+     - About 60 spare scan flops at the top and six in each lane, with
+       their clocks on a tie, would be counted by the floorplan and scan
+       check as flops off the chains, flagged by the placed-design check
+       as unclocked registers, and stop the scan-length script and the
+       power breakdown, which trace every register to a chain and a clock.
+     - Serious
+     - Every spare is named ``spare_gNN_``. Those scripts leave spares out
+       of their chain and clock counts and count them against the planned
+       groups; the placed check accepts a tied clock pin on a spare only.
+       Every flop but a spare is a scan flop on a chain.
+     - ``check_floorplan`` and the placed checks in CI, ``make sim`` scan
+       lengths, the power breakdown on the release run
+     - passed (route20); the power breakdown was not run
+   * - DR-33
+     - Synthesis removes an unloaded tie cell, and the floorplan's tie
+       repair replaces each used tie with a new cell and deletes an
+       unused one. The ID would still read 0x4750_0101 and equivalence
+       would pass, but a later flip would need a base-layer cell.
+     - Serious
+     - Keep attribute on all 16 revision ties, dont_touch before tie
+       repair, each pair placed and fixed beside its read-data gate. The
+       floorplan stage stops unless all 16 survive with eight single
+       loads, and a flip run moves one connection on a copy of the final
+       database.
+     - ``make spares-check``, ``make revision-flip``
+     - passed (route20)
+   * - DR-34
+     - Closing the worst setup path (session SRAM read data into stage D)
+       with a register between A and D, or on the wire from D to the
+       output FIFO, makes the 8-credit loop 9 cycles long: 0.89 commands
+       per cycle, and a session write-back one age beyond the forwarding
+       and the pipeline model.
+     - Serious
+     - Inside the loop only restructuring, duplication or skew. Release
+       1.4 adds no register for timing.
+     - Bench ``workload`` (commands per cycle), ``make model``
+     - bench passed (route20); ``make model`` not run again
+   * - DR-35
+     - With CAUSE bit 3 driven, the base configuration's constant-output
+       allowance for ``dma_place_data[3]`` matches nothing, and
+       ``structure`` fails on it.
+     - Minor
+     - The allowance is dropped and LENGTH bits 23 to 20 keep theirs.
+     - ``structure``
+     - passed (route20)
+   * - DR-36
+     - Release 1.3's patch needed three hold delay cells and three diodes,
+       and a delay cell gives about 0.25 ns at fast, several plain gates'
+       worth. A group of logic gates alone would not have served it.
+     - Minor
+     - Two ``sg13g2_dlygate4sd3_1`` and an antenna diode in every group.
+     - ``make spares-check`` (group contents)
+     - passed (route20)
+   * - DR-37
+     - ``port_skew_ns`` is the worst over every mode, corner and clock, so
+       it counts ``shift``, whose chain ends are not aimed at the mean;
+       the command's utilization counts the lanes by outline (65.24% for
+       release 1.3); no figure gives load or slew against the library
+       limit.
+     - Minor
+     - Goals only on setup, hold and power. The port offset is read from
+       the command's port-skew items for ``clk`` in ``func`` and
+       ``sw_off``, and the ratios and utilization come from ``make sta``.
+     - Sign-off goals, ``make sta`` in the release run
+     - run (route20); load, offset, setup, hold and power met, slew and utilization missed
+   * - DR-38
+     - A revision byte in the lane could not be seen: the lane has no
+       register or port for it, its pins are frozen, and it would be
+       swept as unloaded logic.
+     - Minor
+     - The byte is at the top only. A lane fix is in the same masks and
+       raises the top's byte.
+     - ``make spares-check`` (revision ties at the top only)
+     - passed (route20)

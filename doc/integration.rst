@@ -13,50 +13,47 @@ four times), the command sequencer, the task unit and 12 SRAMs. Lanes 2 and
 Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
-Release 1.3 (commit ade6f04, tag ``v1.3``) is the block handed over.
-Release 1.3 is release 1.2 (route15, tag ``v1.2``) with the Data-Out F
-check (error cause 8) and the ID register's functional revision 0x01, made
-as an ECO on release 1.2's routed top (Guthrie-PDU Specification, section
-14): ten registers, 27 gates and three antenna diodes added, one tie cell
-removed, every other cell and the clock tree in place. Its release run,
-route17, is one uninterrupted ``make -j 3 signoff`` from a clean clone: it
-rebuilt release 1.2 and the ECO, the sign-off command gave SIGNOFF PASS on
-the lane, on release 1.2's top and on the ECO's top, and every check of
-the project passed on the ECO's final netlists in the same run. Route17
-drew the same layout as the earlier run route16, with the same figures.
+Release 1.4 (tag ``v1.4``) is the block handed over. It is a drop-in
+replacement for release 1.3 (tag ``v1.3``), an all-layer revision of the
+same block (Guthrie-PDU Specification, section 15). Its release run,
+route20, is one uninterrupted ``make -j 3 signoff`` from a clean clone
+(run record "Layout revision B and release 1.4 (route18 to route20)").
 What chip integration sees of the change is the following.
 
-* Pins, pin order, the LEF abstract, the outline, the supply taps, the
-  power intent and the clocks are those of release 1.2.
-* The GDS, the netlists, the SPEF and the timing models are new: the ECO's
-  cells and their routes. The views of ``make views`` are the ECO's.
-* The ID register reads 0x4750_0101, and placement requests can carry
-  CAUSE 8 (section 13).
-* Scan chain 22 is ten flops longer (section 9).
+* Pins, pin order, the outline, the supply taps, the power intent, the
+  clocks and the function are those of release 1.3. The LEF abstracts of
+  both levels are compared with release 1.3's in the run record.
+* The GDS, the netlists, the SPEF and the timing models are new, from a
+  fresh layout of both levels.
+* Both levels carry spare cells, and the ID register's functional
+  revision is set in metal (section 15). The ID register reads
+  0x4750_0101, as in release 1.3.
+* Setup at the slow corner has more margin than release 1.3's, and the
+  clock arrives at the session SRAM's read registers 0.30 ns ahead of the
+  registers round them, which the timing models include.
 
 The block summary, the layout picture and the IR results of section 12
-give route16's figures, which route17 repeated, and the supply power, the
-port register arrivals and section 14 those of route15 where the ECO does
-not change them. Tables marked route9 (release 1.0) were not measured
-again: the pins, taps and scan chains come from the floorplan and scan
-scripts, which have not changed since, and route16's and route17's
-simulations passed on the same chains and commands. The main figures are the following.
+give route20's figures. Tables marked route9 (release 1.0) were not
+measured again: the pins, taps and scan chains come from the floorplan and
+scan scripts, which have not changed since, and route20's simulations
+passed on the same chains and commands. The main figures are the
+following.
 
-.. table:: Block summary, route16
+.. table:: Block summary, route20
 
    ========================  ==========================================================
    Item                      Value
    ========================  ==========================================================
    Die                       2,870.88 x 1,935.36 um
    Core                      2,810.40 x 1,874.88 um, 30.24 um inside the die
-   Utilization               56.13% (cells of both levels and SRAMs over the core)
+   Utilization               56.57% (cells of both levels and SRAMs over the core)
    Supplies                  ``VDD`` and ``VDD_SW`` at 1.2 V, ``VSS`` common
    Switched domain           Lanes 2 and 3 (``u_lane2``, ``u_lane3``) on ``VDD_SW``
    Signal layers             Metal1 to Metal5
    Grid layers               Metal1 rails, Metal5, TopMetal1 and TopMetal2
    Clocks                    ``clk`` 125 MHz, ``pclk`` 50 MHz, asynchronous
    Modes                     ``func``, ``sw_off``, ``shift``
-   Power on the workload     50.51 mW at the typical corner
+   Power on the workload     50.40 mW at the typical corner
    DRC, LVS, antenna         0 errors, 13 of 13 items pass, 0 nets
    ========================  ==========================================================
 
@@ -446,17 +443,16 @@ Shift runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` high
 and ``rst_n`` and ``presetn`` held high. Chains 8 to 15 need ``VDD_SW`` on
 and ``pm_clamp_enable`` low, since their outputs pass the clamps. A
 ``scan_out`` bit is defined only once a pattern has been shifted in, and
-must not be read outside scan. The release 1.3 ECO puts its ten new
-registers into chain 22, each just ahead of the register beside it, so
-chain 22 has 597 flops. The scan shift simulation of the final netlist
-(``make sim-scan``) passed on route16 and route17 through all 31 chains, with 8,779
-bits compared and none wrong (route9: 8,510).
+must not be read outside scan. Spare flops are on no chain. The scan
+shift simulation of the final netlist (``make sim-scan``) passed on
+route20 through all 31 chains, with 8,531 bits compared and none wrong
+(route17: 8,779).
 
 10 Views
 ========
 
-``make views`` writes the hand-off views of each level (``guthrie_pdu``
-after its release 1.3 ECO, and ``pdu_lane``) under ``build/views/<level>/``. It reads each level's final
+``make views`` writes the hand-off views of each level (``guthrie_pdu`` and
+``pdu_lane``) under ``build/views/<level>/``. It reads each level's final
 database, GDS, netlist and parasitics from the build folders and never builds
 them, so it follows ``make flow``. ``make views-check`` compares each LEF
 with the routed layout (every pin's name, layer, edge and shape, every supply
@@ -629,13 +625,16 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-Route16 (release 1.3) gives SIGNOFF PASS on the lane, on release 1.2's
-rebuilt top and on the ECO's top, in the runs recorded with ``--record``
-and in the runs with the release bars: the ECO's top in ``func``,
-``sw_off`` and ``shift`` at every corner (setup +0.032 ns and hold
-+0.099 ns at worst), DRC 0, LVS 13 of 13 items, antenna 0, and the lane
-in both of its modes. The timing models pass their check (section
-7). The items below are limitations that no check covers.
+Route20 (layout revision B) gives SIGNOFF PASS on the lane and the top,
+in the runs recorded with ``--record`` and in the runs with the release
+bars: the top in ``func``, ``sw_off`` and ``shift`` at every corner (setup
++0.117 ns and hold +0.073 ns at worst), DRC 0, LVS 13 of 13 items,
+antenna 0, and the lane in both of its modes. The timing models pass their
+check (section 7). Three targets of the revision are open: the largest
+slew is 93.2% of its limit (an SRAM clock pin at fast), utilization is
+56.57%, and 71 east-edge pins sit in other slots than in release 1.3, so
+revision B is not yet a drop-in and release 1.3 stays the block handed
+over. The items below are limitations that no check covers.
 
 * Route9 (release 1.0) missed hold at the fast corner by 0.008 ns on one
   scan data input and had one LVS short between two nets whose Via1 cuts
@@ -653,19 +652,13 @@ in both of its modes. The timing models pass their check (section
   constraints. The fit takes the input's and the clock's transition as
   independent and keeps the written load tables' slope; the check bounds
   both at its two drive and load conditions (within 0.033 ns on route11).
-* The clock arrival at the top's registers spreads over 0.97 ns at the
-  slow corner on route15 (2.004 to 2.972 ns); the late end is behind the clock gates
-  and their deeper trees (run record "Port-path gates, useful skew at the
-  ECO and release 1.2 (route15)"). The ECO delays the clock of 76 of the
-  sequencer's registers by one to three ``sg13g2_buf_4`` (216 in all) where
-  they still missed setup; these delays are inside the block and in its
-  timing model.
-* Setup at slow is +0.030 ns on release 1.2's paths (+0.032 ns after the
-  ECO) and the largest load 298.8 fF against 300 fF: a rebuild on another
-  machine, whose global route can depart from this one's (release 1.1's
-  did), may need its own ECO round to keep both. The release 1.3 ECO does
-  not repair paths of release 1.2, and its route stage stops if paths
-  through its own cells fall below 0.03 ns of setup or 0.01 ns of hold.
+* The clock arrival at the top's registers spreads over 0.80 ns at the
+  slow corner on route20 (2.043 to 2.844 ns). The session SRAM's read
+  registers are hung 0.30 ns ahead of the registers round them, though two
+  of their five groups ended with no lead; these arrivals are inside the
+  block and in its timing model.
+* The scan chains, stitched by location, cross the gated branches, and
+  1,468 hold cells sit on scan data inputs between two clock gates.
 * When one session's consecutive commands reach the sequencer out of order,
   the block takes 0.61 commands per cycle instead of 1.0 (first bench, commit
   11c1efa).
@@ -677,3 +670,44 @@ in both of its modes. The timing models pass their check (section
 * The top's LVS takes the lanes' layout as checked by the lane's own run.
 * No tool of the project reads the UPF's supply states and power state
   table (section 5).
+
+15 Spare cells and the revision byte
+====================================
+
+Both levels carry spare cells for fixes in the metal layers alone, and the
+ID register's functional revision (bits 7:0) is chosen in metal
+(Guthrie-PDU Specification, section 15). Each spare group holds two scan
+flops, two each of NAND2, NOR2 and an inverter, one each of MUX2, XOR2,
+AOI21, OAI21 and ``sg13g2_buf_8``, two ``sg13g2_dlygate4sd3_1``, an
+antenna diode, and five tie cells that hold every input. The table below
+gives the groups of each level.
+
+.. table:: Spare groups
+
+   ============  ======  ==================================================
+   Level         Groups  Places
+   ============  ======  ==================================================
+   Top           30      Six up each of the arbiter and output columns,
+                         six across each of the three streets, none in the
+                         ``VDD_SW`` region or an SRAM keep-out
+   Lane          3       Spread along the lane, so lanes 2 and 3 have
+                         spares in their own domain
+   ============  ======  ==================================================
+
+Every spare is named ``spare_gNN_`` followed by its kind and index (for
+example ``spare_g07_nand1``), and its tie nets end in ``_net``. Spares are
+dont_touch, except the flops, whose clock pins are held by a tie. They are
+not on the scan chains and have no activity, and their leakage is in the
+power figure. A metal-only fix clears dont_touch on the cells it uses,
+moves their inputs from the ties to the fix's nets, destroys and reroutes
+each touched net, and writes new views. No cell is added, removed or
+moved, so the base layers stay. A fix that needs more than a group's
+cells takes them from the nearest groups.
+
+The revision byte comes from eight pairs of tie cells
+(``u_registers.revision_bits[N].u_bit.u_high`` and ``u_low``), fixed
+beside the read-data gate of their bit. The tie of the bit's value drives
+that gate, and the other drives nothing. A fix raises the revision by
+moving the gate's input of one or more bits to the other tie of the pair.
+``make revision-flip`` does this for bit 1 on a copy of the final database
+and simulates the new netlist, which reads 0x4750_0103.

@@ -297,6 +297,12 @@ nothing.
    DATA_ERRORS      31:16   Errors register: failed data digests, saturating; writing any value clears
    ===============  ======  =======================================================================
 
+The ID register's bits 7:0, the functional revision, are
+metal-programmable: each bit is chosen by one connection to a tie cell, so
+a fix in the metal layers alone raises the revision without new base
+layers. Release 1.4 reads 0x01, as release 1.3 did. Firmware should read
+the revision and not infer it from the release.
+
 A lane restart takes effect at a PDU boundary of the stream as the firmware
 knows it: the firmware restarts a lane only after the TCP engine has resumed
 the stream at a PDU boundary. Digest enables must not change inside a PDU.

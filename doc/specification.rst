@@ -1274,7 +1274,8 @@ record "Port-path gates, useful skew at the ECO and release 1.2
 12 Test
 =======
 
-Every flop is a scan flop. A chain holds at most 600 flops and stays inside
+Every flop but a spare (section 15.3) is a scan flop on a chain. A chain
+holds at most 600 flops and stays inside
 one power domain and one clock domain. Each lane has its own chains, declared
 as ports of ``pdu_lane``. The chains are listed below.
 
@@ -1328,6 +1329,9 @@ below. All runs together must stay under 40 seconds.
    ``power``           Power-down and power-up of lanes 2 and 3 in mid-traffic, in
                        both release orders
    ``config``          Registers and table operations with traffic in flight
+   ``final``           Data-Out F bit (cause 8): back-to-back PDUs of one task with
+                       F on the last of each burst, and a wrong F behind a
+                       burst-completing PDU
    ==================  ==============================================================
 
 ``FIGURE decision_cycles`` is defined in section 5.2 and ``FIGURE
@@ -1389,6 +1393,10 @@ below.
 
 14 Release 1.3 ECO
 ==================
+
+This section describes release 1.3 as it was made, at tag ``v1.3``.
+Release 1.4 carries the same function in its RTL (section 15), and the
+ECO's patches, stages and configuration are no longer on the main line.
 
 Release 1.3 adds the F check of section 3.4 (error cause 8) and reads
 0x4750_0101 from the ID register, whose low byte is the functional revision.
@@ -1518,3 +1526,228 @@ allowance for ``dma_place_data[3]`` stays in the base configuration only.
 The goals are power at most 60.0 mW, kept from release 1.2, and cells
 added at most 49. The configurations of ``pdu_lane`` and ``guthrie_pdu``
 stay and must still pass on the rebuilt databases.
+
+15 Layout revision B (release 1.4)
+==================================
+
+Release 1.4 is an all-layer revision of release 1.3 for the same socket.
+Ports, pins and their order, the outline, the supply taps, the power grid,
+the floorplan of both levels, clocks, modes, memories, decision latency and
+throughput are release 1.3's. The release adds spare cells on both levels
+and a metal-programmable revision byte at the top, and closes the top with
+margin.
+
+15.1 Function and RTL
+---------------------
+
+The F check of section 14 and the ID register's functional revision are
+now in the RTL. The ID register reads 0x4750_0101. CAUSE bit 3 is driven,
+so ``dma_place_data[3]`` is no longer a constant output, and the
+configuration keeps its constant-output allowance for LENGTH bits 23 to 20
+(``dma_place_data[31:28]``) alone. The testbench is release 1.3's patched
+bench, unchanged.
+
+RTL changes for timing are allowed where a path report names the cause.
+Inside the credit loop of section 5.3, from the slot register at A through
+D and the output FIFO to the credit return, a change may only restructure,
+duplicate or skew. The loop is 8 cycles for 8 credits, so a register added
+there costs a cycle of the loop, and 8/9 = 0.89 commands per cycle misses
+the throughput target. A register between A and D would also move the
+session write-back one age beyond what the forwarding of section 3.3 and
+the pipeline model cover. Pipeline registers may go on the lane side of A
+or outside the loop, within the decision latency's room (8 of 10 edges).
+The window check and the ExpCmdSN update stay a one-cycle loop with
+forwarding to the next command of the same session. Release 1.4 adds no
+register and changes no logic for timing.
+
+15.2 Revision byte
+------------------
+
+Bits 7:0 of the ID register, the functional revision, come from eight
+``revision_bit`` instances in the register file. Each holds a tie-high
+and a tie-low cell. The tie of the bit's value drives the bit's gate in
+the read-data multiplexer, and the other tie sits beside it without a load.
+A metal-only change flips a bit by moving that one gate input from one tie
+to the other. The byte is at the top level only, because the lane has no
+register to show it, and a lane fix goes into the same masks and raises
+the top's byte.
+
+Synthesis would remove the unloaded tie, and the floorplan's tie repair
+would replace the used tie with one of its own and delete the other, so
+both cells carry a keep attribute and are made dont_touch before tie
+repair. After detailed placement each pair is placed beside its gate, the
+used tie next to the gate, and the pair and the gate are fixed and held.
+The other 24 bits of the ID register are ordinary constants.
+
+15.3 Spare cells
+----------------
+
+Spare cells serve metal-only fixes. A group holds the cells below, about
+what release 1.3's patch used: registers, small gates, hold delay cells
+for a new path at the fast corner and a diode for a new net's antenna.
+
+.. table:: Spare group
+
+   ==========================  =====  ============================================
+   Cell                        Count  Inputs
+   ==========================  =====  ============================================
+   ``sg13g2_sdfrbpq_1``        2      Clock, data, scan and reset on tie-low
+   ``sg13g2_nand2_1``          2      Tie-high
+   ``sg13g2_nor2_1``           2      Tie-high
+   ``sg13g2_inv_1``            2      Tie-high
+   ``sg13g2_mux2_1``           1      Tie-high
+   ``sg13g2_xor2_1``           1      Tie-high
+   ``sg13g2_a21oi_1``          1      Tie-high
+   ``sg13g2_o21ai_1``          1      Tie-high
+   ``sg13g2_buf_8``            1      Tie-high
+   ``sg13g2_dlygate4sd3_1``    2      Tie-high
+   ``sg13g2_antennanp``        1      None
+   ``sg13g2_tielo``            2      Eight loads at most each
+   ``sg13g2_tiehi``            3      Eight loads at most each
+   ==========================  =====  ============================================
+
+The 16 spare cells and 5 ties of a group take 315.7 um², and every
+instance is named ``spare_gNN_`` followed by its kind and index. Spares
+are about 1% of a level's cells. The top's 48,735 synthesized cells give
+480 spare cells in 30 groups, one for each tile of about 300 x 300 um of
+standard-cell area: six tiles up each of the arbiter and output columns
+and six across each of the three streets. No top-level group is placed in
+the ``VDD_SW`` region, over a lane or in an SRAM keep-out. Each lane holds
+three groups spread along its outline, so lanes 2 and 3 have spares in
+their own domain. The lane's 2,785 cells would call for two groups, and
+the third gives each third of the lane its own.
+
+.. table:: Spare cells by level
+
+   ============  ======  =====  =========  ===========================
+   Level         Groups  Cells  Area um²   Places
+   ============  ======  =====  =========  ===========================
+   Top           30      630    9,471.2    Columns and streets
+   Lane (each)   3       63     947.1      Along the lane's length
+   ============  ======  =====  =========  ===========================
+
+With the four lanes and the 16 revision ties (116.1 um²), spares take
+13,376 um², 0.25% of the core, inside the utilization band of section
+9.1.
+
+Spares are made after global placement, with their inputs tied, and are
+legalized with the rest. Gates and ties are dont_touch. The flops are left
+free, because the tree builder stops on a dont_touch flop, and their clock
+pins are held by a tie, so they join no clock net. Spares are not
+scan-stitched and have no activity in the workload, and their leakage is
+part of the power figure. The project's floorplan, placed-design, scan
+length and power breakdown scripts leave the spares out of their chain and
+clock counts and count them against the planned groups instead. Each
+stage after placement counts every planned spare and revision tie and
+stops when one is gone or has another master.
+
+``make spares-check`` finds every group, spare and revision tie by query
+on each level's final database. It fails on a missing group or cell, a
+cell of another master, a spare input on anything but its group's ties, a
+spare output with a load, a tie with more than eight loads, a used
+revision tie that drives anything but its bit's read-data gate, an unused
+revision tie with a load, a revision that does not read 0x01, a pair of
+revision ties more than 5 um apart or more than 10 um from their gate, and
+a top-level spare in the ``VDD_SW`` region.
+
+15.4 Metal-only changes
+-----------------------
+
+A metal-only fix clears dont_touch on the spare or gate it changes, makes
+its connections, sets dont_touch again, destroys the wiring of each
+touched net, routes those nets incrementally (global and then detailed)
+and writes new views. No cell is added, removed or moved. ``make
+revision-flip`` does this for revision bit 1 on a copy of the top's final
+database and simulates the resulting netlist, which must read 0x4750_0103.
+
+15.5 Margins
+------------
+
+Release 1.3 passed sign-off with thin margins. Revision B is closed to the
+targets below, at sign-off with extracted parasitics. The setup and hold
+targets are goals in both levels' sign-off configuration. The command's
+``port_skew_ns`` figure also counts ``shift``, whose chain ends are port
+registers not aimed at the mean, and its utilization counts the lanes by
+outline, so those two and the load and slew ratios are read by ``make
+sta``.
+
+.. table:: Margin targets
+
+   ====================================================  ============  ==============  ======================================
+   Figure                                                Release 1.3   Target          Measured by
+   ====================================================  ============  ==============  ======================================
+   Setup, ``func`` and ``sw_off``, slow, both levels     +0.030 ns     +0.100 ns       ``setup_slack_ns`` goal
+   Hold, every mode, fast, both levels                   +0.047 ns     +0.030 ns       ``hold_slack_ns`` goal
+   Load and slew against the library limit, any corner   99.6%         90% at most     ``make sta``
+   Port register offset, ``clk``, ``func``, ``sw_off``   0.424 ns      0.400 ns        Sign-off port-skew items, ``make sta``
+   Power on the workload, typical                        50.51 mW      60.0 mW         ``power_mw`` goal
+   Utilization, cells of both levels and SRAMs           56.13%        55.5% to 56.5%  ``make sta``
+   ====================================================  ============  ==============  ======================================
+
+Each margin was read at its cause on release 1.3's layout before anything
+was changed.
+
+* Setup. 78 of the worst 100 endpoints at slow run from the session
+  control SRAM's read register into stage D (``d_task``, ``d_exp``,
+  ``d_stat``), about 2,900 um across the die, and the read register's
+  clock arrives later than stage D's. The routed repair reached these
+  endpoints with useful skew (216 buffers on 76 registers) and stopped at
+  its goal of 0.03 ns. ``d_task[5]`` was left at +0.030 ns because the
+  skew step kept 0.1 ns of hold at its input. The read register's input
+  from the SRAM had 2.0 ns to spare, so its 25 flops and the early-slot
+  select (``r_use_early``) are now hung on the tree 0.30 ns ahead of the
+  registers round them, in groups of up to eight on one buffer within
+  450 um, as the SRAM clock pins are. On release 1.3's placement this took
+  the tree stage's worst setup from -0.236 to -0.044 ns. The repair
+  rounds aim at 0.13 ns of setup and 0.04 ns of hold over up to five
+  rounds, and the skew step spends hold down to zero, since hold repair
+  follows it in the same round, and does not count a register's own loop
+  against its outputs.
+* Load and slew. Six drivers above 90% at slow were ``sg13g2_buf_1``
+  cells of timing-driven placement, whose routes detour round the SRAM
+  rows at 2.3 times their estimates (270 to 299 fF extracted against
+  200 to 237 fF estimated at global route), and three SRAM data inputs
+  were above 90% of the SRAM's 0.595 ns slew limit. Repair works on
+  estimates and the routed rounds acted only on pins over their limit.
+  ``sg13g2_buf_1`` is now left out of placement too, the tree stage ends
+  with design repair, and the routed rounds buffer every pin above 85%
+  of its limit on the extracted parasitics.
+* Port offset. Both ends of the 0.424 ns lie in the R2T beat gate's 64
+  output registers, spread over 2,242 um with 0.765 ns between them. The
+  routed rounds left the gate 0.026 ns from centre, inside their 0.05 ns
+  tolerance, which is now 0.015 ns.
+* Hold cells. Release 1.3's final top held 2,961 hold delay cells: 1,714
+  on scan data inputs (1,622 between registers of different clock gates),
+  471 on data inputs between gated and free branches, 331 at SRAM inputs,
+  314 ahead of logic, 71 at ports, 54 at lane inputs and 6 others. The chains are
+  stitched by place and cross the gated branches.
+
+15.6 Results
+------------
+
+Route20, one ``make -j 3 signoff`` of the revision in a clean clone, gave
+the figures below against the targets of section 15.5 (run record "Layout
+revision B and release 1.4 (route18 to route20)").
+
+.. table:: Margins reached by route20
+
+   ====================================================  ==============================  ========
+   Figure                                                Route20                         Target
+   ====================================================  ==============================  ========
+   Setup, ``func`` and ``sw_off``, slow, top / lane      +0.117 / +0.149 ns              Met
+   Hold, every mode, fast, top / lane                    +0.073 / +0.046 ns              Met
+   Load against the library limit                        85.6%                           Met
+   Slew against the library limit                        93.2% (SRAM clock pin, fast)    Missed
+   Port register offset, ``clk``, ``func``, ``sw_off``   0.283 ns                        Met
+   Power on the workload                                 50.40 mW                        Met
+   Utilization                                           56.57%                          Missed
+   ====================================================  ==============================  ========
+
+The routed repair met its goals in its second round without any
+useful-skew buffer. The largest slew is on the statistics SRAM's clock pin,
+which hangs on a buffer of its own and which the routed rounds' clock slew
+step does not read. Utilization is over the band by 0.07 points, the spares
+and revision ties taking 0.18 points of it. The top's east-edge pins of the
+placement stream are placed in another order than release 1.3's, so the
+floorplan must take release 1.3's pin positions before the revision is a
+drop-in.

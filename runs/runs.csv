@@ -103,3 +103,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-25-release-1-3 (route16 ECO),final,0.032,0.000,0.099,0,0,3438299
 2026-12-25-release-1-3 (route17 base top),final,0.030,0.000,0.099,0,0,3437384
 2026-12-25-release-1-3 (route17 ECO),final,0.032,0.000,0.099,0,0,3438299
+2026-12-26-release-1-4 (x1 trial),final,-0.274,,0.057,0,0,
+2026-12-26-release-1-4 (route20 lane),final,0.149,0.000,0.046,0,0,90243
+2026-12-26-release-1-4 (route20 top),final,0.117,0.000,0.073,0,0,3457617
