@@ -13,16 +13,20 @@ four times), the command sequencer, the task unit and 12 SRAMs. Lanes 2 and
 Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
-Release 1.4 (tag ``v1.4``) is the block handed over. It is a drop-in
-replacement for release 1.3 (tag ``v1.3``), an all-layer revision of the
-same block (Guthrie-PDU Specification, section 15). Its release run,
-route20, is one uninterrupted ``make -j 3 signoff`` from a clean clone
-(run record "Layout revision B and release 1.4 (route18 to route20)").
-What chip integration sees of the change is the following.
+Release 1.3 (commit ade6f04, tag ``v1.3``) is the block handed over.
+Layout revision B, meant as release 1.4, is an all-layer revision of the
+same block for the same socket (Guthrie-PDU Specification, section 15).
+Its run route20, one uninterrupted ``make -j 3 signoff`` from a clean
+clone, signed off both levels, but 71 of the top's east-edge pins sit in
+other slots than release 1.3's, so it is not yet a drop-in and is not
+released (run record "Layout revision B and release 1.4 (route18 to
+route20)"). What chip integration will see of revision B is the
+following.
 
-* Pins, pin order, the outline, the supply taps, the power intent, the
-  clocks and the function are those of release 1.3. The LEF abstracts of
-  both levels are compared with release 1.3's in the run record.
+* The outline, the supply taps, the power intent, the clocks and the
+  function are those of release 1.3, and so are the pins once the
+  floorplan takes release 1.3's pin positions. The LEF abstracts of both
+  levels are compared with release 1.3's in the run record.
 * The GDS, the netlists, the SPEF and the timing models are new, from a
   fresh layout of both levels.
 * Both levels carry spare cells, and the ID register's functional
@@ -32,8 +36,10 @@ What chip integration sees of the change is the following.
   clock arrives at the session SRAM's read registers 0.30 ns ahead of the
   registers round them, which the timing models include.
 
-The block summary, the layout picture and the IR results of section 12
-give route20's figures. Tables marked route9 (release 1.0) were not
+The block summary and the layout picture give route20's figures. The
+supply power, the port register arrivals and the IR tables of section 12
+are route15's (release 1.2), marked as such; route20's IR drop is in
+section 14. Tables marked route9 (release 1.0) were not
 measured again: the pins, taps and scan chains come from the floorplan and
 scan scripts, which have not changed since, and route20's simulations
 passed on the same chains and commands. The main figures are the
@@ -84,7 +90,7 @@ the output column east of them, as the picture below shows.
 
 .. figure:: ../runs/guthrie_pdu_layout.png
 
-   Routed top level of route15 without routing, grid and fill: lanes 0 and 1
+   Routed top level of route20 without routing, grid and fill: lanes 0 and 1
    (light) and 2 and 3 (the switched region, darker) in the west column, the
    SRAM rows with their keep-outs, and the standard cells in the streets and
    columns
@@ -625,7 +631,10 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-Route20 (layout revision B) gives SIGNOFF PASS on the lane and the top,
+Route20 (layout revision B) gives SIGNOFF PASS on the lane and the top
+(static IR drop 0.501% on ``VDD``, 0.310% on ``VDD_SW`` and 0.452% on
+``VSS`` at the top, summed with the lane's at 1.25 times the power
+0.675%, 0.435% and 0.628%),
 in the runs recorded with ``--record`` and in the runs with the release
 bars: the top in ``func``, ``sw_off`` and ``shift`` at every corner (setup
 +0.117 ns and hold +0.073 ns at worst), DRC 0, LVS 13 of 13 items,
