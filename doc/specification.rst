@@ -1627,8 +1627,8 @@ the third gives each third of the lane its own.
    ============  ======  =====  =========  ===========================
 
 With the four lanes and the 16 revision ties (116.1 um²), spares take
-13,376 um², 0.25% of the core, inside the utilization band of section
-9.1.
+13,376 um², 0.25% of the core, which counts against the utilization band
+of section 9.1.
 
 Spares are made after global placement, with their inputs tied, and are
 legalized with the rest. Gates and ties are dont_touch. The flops are left
