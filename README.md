@@ -25,7 +25,8 @@ Revision B is not released as 1.4 yet. 71 of the top's east-edge pins
 a drop-in for release 1.3. In the same run the slew ratio and the
 utilization band missed, and the domain-off simulation failed on a fault
 of its own clamp tracing; with the tracing fixed (b1967cb) it passed on
-route20's netlist. Release 1.3 (tag `v1.3`, commit ade6f04) stays the
+route20's netlist. Commits after d85b912 change only that script, the
+pending list and the documents. Release 1.3 (tag `v1.3`, commit ade6f04) stays the
 release handed over, and releases 1.0 to 1.3 stay buildable from their
 tags. The run record "Layout revision B and release 1.4 (route18 to
 route20)" gives the runs and their figures.
