@@ -19,14 +19,7 @@ sdc  = ["constraints/pdu_lane.sdc"]
 # ---------------------------------------------------------------------------
 
 # The lane's share of the top's cycle, derived in the lane's constraints.
-# Receive stream: the top's TCP budget plus the pin wiring and clamps.
-[[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "sg13g2_buf_4"
-load_ff   = 20
+# A port takes the first row that matches it, so named rows come first.
 
 # Descriptor stream to the clamps and arbiter, ready back from the grant
 [[timing.port]]
@@ -78,6 +71,15 @@ load_ff   = 20
 name      = "resync"
 modes     = ["func"]
 output_ns = [0.0, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# Receive stream and scan: the top's TCP budget plus the pin wiring and clamps
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
