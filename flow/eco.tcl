@@ -254,6 +254,41 @@ proc buffer_clock_slew {round} {
                   [$net getName] $worst [expr {$reach / double($dbu)}] [llength $far] [llength $loads]]
     }
     puts "eco clock slew: $count clock nets buffered"
+
+    # SRAM clock pins over the share of their slew limit that the previous
+    # extraction gave (macro_clock_pins) each get a buffer beside them.
+    # Route20 signed off the statistics SRAM's B_CLK at 0.354 ns against
+    # 0.380 ns at fast, at the end of its hanging buffer's long wire.
+    set count 0
+    foreach name $::macro_clock_pins {
+        set pin [sta::find_pin $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        incr count
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clkslew_${round}_macro_$count -net_name clknet_slew_${round}_macro_$count
+        puts "eco clock slew: $name over $::eco_limit_pct% of its slew limit, buffered beside it"
+    }
+}
+
+# Macro clock pins above the rounds' share of their slew limit
+proc macro_clock_slew_pins {} {
+    set pins {}
+    foreach name [limit_violators -max_slew $::eco_limit_pct] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $name
+        }
+    }
+    return $pins
 }
 
 # Clock gates on port paths. Sign-off holds each register on a port path
@@ -559,6 +594,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 }
 
 read_extracted $level_dir $stage_input
+set ::macro_clock_pins [macro_clock_slew_pins]
 report_figures routed
 report_paths
 
@@ -715,6 +751,7 @@ while {1} {
     # The round's result as extracted
     write_db $level_dir/eco_round.odb
     read_extracted $level_dir $level_dir/eco_round.odb
+    set ::macro_clock_pins [macro_clock_slew_pins]
     report_figures round$eco_round
     report_paths
     set setup [eco_worst slow max]
