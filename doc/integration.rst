@@ -184,8 +184,9 @@ synchronous to ``clk``, have no synchronizer and a budget of 3.6 ns.
    =======================  =====  ============================================================
    ``pm_clamp_enable``      in     Sampled on ``clk``, and the clamp follows one edge later
    ``pm_switched_reset``    in     Sampled on ``clk``, and the lane reset follows two edges later
-   ``pm_switched_idle``     out    Registered, high when lanes 2 and 3 hold no partial PDU and
-                                   no descriptor, low while the clamp is enabled
+   ``pm_switched_idle``     out    Registered, high when lanes 2 and 3 are both idle
+                                   (Guthrie-PDU Interface, section 6), low while the clamp is
+                                   enabled
    =======================  =====  ============================================================
 
 The power-down order is the following:
@@ -394,7 +395,9 @@ each resets.
                             and all lanes   edges after the pin through ``reset_sync``.
                                             Resets everything in the core domain, the four
                                             lanes included, and then clears the session and
-                                            task tables in a sweep of 256 cycles
+                                            task tables in a sweep of 256 cycles. Also
+                                            resets the APB slave's handshake, released
+                                            through ``reset_sync`` on ``pclk``
    ``presetn``              APB (``pclk``)  Asserted asynchronously, released through
                                             ``reset_sync`` on ``pclk``. Resets the APB slave
                                             alone, and the core keeps its registers and tables
@@ -407,9 +410,8 @@ each resets.
 
 During a core reset ``tcp_rxN_ready``, ``dma_command_valid``,
 ``dma_place_valid`` and ``tcp_r2t_valid`` are low, and no port accepts a
-transfer while the logic behind it is in reset. An APB transfer that meets a
-core reset waits with ``apb_pready`` low and completes after it, and a table
-operation after the sweep. The full rules are in Guthrie-PDU Specification,
+transfer while the logic behind it is in reset. The outcome of an APB
+transfer that meets either reset is given in Guthrie-PDU Specification,
 section 8. With ``test_mode`` high every reset, the lane resets and the clamp
 come straight from their pins. The four-state reset simulation of the final
 netlist (``make sim-reset``) passed on route9 with no control output unknown
@@ -593,8 +595,10 @@ performed it. The block relies on the host and firmware for the rules below.
                                table 4 before the session is enabled
    MaxRecvDataSegmentLength    Declared below 2^20, since a longer data segment sends the
                                lane into resynchronisation
-   Session setup               ExpCmdSN and MaxCmdSN are written first, then the control word
-                               with ENABLE set. Writing the control word clears the slot range
+   Session setup               ExpCmdSN and MaxCmdSN are written while the session is disabled,
+                               then the control word with ENABLE set. An enabled session is
+                               first disabled by a control-word write, which also clears its
+                               slot range
    Slot ranges                 Each enabled session gets 2^k parked slots at a base that is a
                                multiple of 2^k, at least as many as its window
                                (MaxCmdSN − ExpCmdSN + 1). Ranges of enabled sessions do not
@@ -605,7 +609,8 @@ performed it. The block relies on the host and firmware for the rules below.
                                arrived or its session's range has been cleared, since a parked
                                command can wait long. Sequence numbers restart at 0 after a
                                core reset, a lane restart, and for lanes 2 and 3 a switched
-                               reset
+                               reset, so the host finds a header by lane, SEQUENCE, session
+                               and ITT
    No-task mark                A SCSI write command with the mark is answered with the status
                                TASK SET FULL
    Rejected mark               Any other command with the mark is discarded. Its CmdSN was not
@@ -619,9 +624,10 @@ performed it. The block relies on the host and firmware for the rules below.
                                also run on revision 0x00 reads the ID register's low byte
    Task close                  Aborted tasks and the tasks of a failed connection are closed
                                with a write to table 12
-   Resynchronisation           Seen in RESYNC of the lane status register. Once the TCP engine
-                               resumes the stream at a PDU boundary, firmware writes RESTART to
-                               the lane control register. Digest enables change only there
+   Resynchronisation           Seen in RESYNC of the lane status register. The TCP engine holds
+                               the stream at a PDU boundary until firmware's write of RESTART
+                               to the lane control register has completed. Digest enables
+                               change only there
    Core reset                  Every session is disabled, every task is free, digests are off
                                and MaxBurstLength is undefined. Firmware sets them up again
    Power-down of lanes 2, 3    PDUs still in the lanes are lost. The connections on those ports

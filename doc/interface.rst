@@ -90,7 +90,7 @@ must not be read outside scan.
    =======================  =====  =====  ================================================
    ``pm_clamp_enable``      in     1      Holds every output of lanes 2 and 3 at 0
    ``pm_switched_reset``    in     1      Resets lanes 2 and 3, synchronous to ``clk``
-   ``pm_switched_idle``     out    1      Lanes 2 and 3 hold no partial PDU and no descriptor
+   ``pm_switched_idle``     out    1      Lanes 2 and 3 both idle (section 6), registered
    =======================  =====  =====  ================================================
 
 2 Receive streams
@@ -99,11 +99,12 @@ must not be read outside scan.
 A beat is transferred on a rising edge of ``clk`` at which ``tcp_rxN_valid``
 and ``tcp_rxN_ready`` are both high. The bytes whose ``keep`` bit is set are
 taken in order of byte lane, byte 0 first, and a beat with ``keep`` at zero is
-accepted and ignored. Any pattern of ``keep`` is allowed. The stream carries
-iSCSI PDUs back to back: the 48-byte basic header segment (BHS), the
-additional header segments (``TotalAHSLength`` words of 4 bytes), the header
-digest when enabled, the data segment padded to a multiple of 4 bytes, and the
-data digest when enabled and the data segment is not empty.
+accepted and ignored, its session tag included. Any pattern of ``keep`` is
+allowed. The stream carries iSCSI PDUs back to back: the 48-byte basic header
+segment (BHS), the additional header segments (``TotalAHSLength`` words of 4
+bytes), the header digest when enabled, the data segment padded to a multiple
+of 4 bytes, and the data digest when enabled and the data segment is not
+empty.
 
 A digest is the CRC32C of the bytes that it covers (polynomial 0x1EDC6F41,
 reflected, initial value and final XOR 0xFFFFFFFF), sent least significant
@@ -118,9 +119,12 @@ the port shows the transfer, so a beat offered while the clamp acts is never
 taken.
 
 Every delineated PDU gets a 32-bit sequence number, counted from 0 in its lane
-at each lane reset and lane restart. The host uses it, with the lane, to find
-the PDU's full header in the receive ring that the TCP offload engine writes.
-The ring must keep the header of every command that can be parked.
+at each lane reset and lane restart. The host finds a command's full header in
+the receive ring that the TCP offload engine writes by lane, SEQUENCE, session
+and ITT, all four from the command word. The lane and SEQUENCE alone are not
+enough, because a command parked before a lane restart or a switched reset
+drains with its old number, which a new PDU of the lane can also carry. The
+ring must keep the header of every command that can be parked.
 
 Each PDU yields one descriptor. The first table gives the rules.
 
@@ -147,6 +151,11 @@ restart (section 4).
 
 3 Output streams
 ================
+
+The command, placement and R2T streams are not ordered with each other. While
+``dma_command_ready`` is low, a write's R2Ts and the placement requests of its
+Data-Out PDUs, the one with LAST included, can all leave before its command
+word.
 
 3.1 Command word
 ----------------
@@ -175,12 +184,20 @@ counted in its session's statistics word.
 Initiator opcodes have bit 5 clear, so that bit carries the mark. For a SCSI
 Command with W set and an expected data transfer length above 0, the mark
 means that no task index was held for it: the host answers it with TASK SET
-FULL. An index returned by a task close (``task_release`` in cycle c) can go
-to a write decided in cycle c+5 or later, so a write in the four cycles
-after the close that frees the only index is still marked. For
-any other opcode, the mark means that the PDU was rejected, for a failed data
-digest or for an opcode that is not a command: its CmdSN was not consumed and
-the host discards it. The header in the receive ring holds the true opcode.
+FULL. An index freed by a task close can go to a write whose last header beat
+(the last beat of its header digest when header digests are on) is
+transferred at the edge below or later. A write whose last header beat comes
+earlier can still be marked when the close frees the only index.
+
+* For a close by the Data-Out PDU that reaches EDTL, two edges before the edge
+  at which its placement request, with LAST, is first valid on ``dma_place_``.
+* For a close by a table 12 write, the fourth ``clk`` edge before the
+  ``pclk`` edge at which the write completes.
+
+For any other opcode, the mark means that the PDU was rejected, for a failed
+data digest or for an opcode that is not a command: its CmdSN was not consumed
+and the host discards it. The header in the receive ring holds the true
+opcode.
 
 The expected data transfer length is not in the word. The host reads it, with
 the CDB and LUN, from the header in the receive ring.
@@ -250,19 +267,21 @@ third. The TCP transmit side builds the R2T PDU from them.
 
 The target transfer tag (TTT) is {R2TSN[18:0], generation[3:0], task
 index[8:0]}. The initiator returns it in every Data-Out PDU of the burst, so
-the R2TSN of the next R2T follows from it. A task has at most 2^18 R2Ts,
-because firmware negotiates MaxBurstLength between 16 KiB and 256 KiB. The
-burst length is min(MaxBurstLength, EDTL − OFFSET).
+the R2TSN of the next R2T follows from it. The first task opened after a core
+reset has generation 0, and each later task open the next value modulo 16. A
+task has at most 2^18 R2Ts, because firmware negotiates MaxBurstLength between
+16 KiB and 256 KiB. The burst length is min(MaxBurstLength, EDTL − OFFSET).
 
 4 Registers
 ===========
 
 Registers are 32 bits wide and lie in the core clock domain. An APB transfer
 completes once the core has performed it, so ``apb_pready`` stays low for the
-few cycles of the crossing. While the core is in reset, a transfer waits and
-completes after reset. Reserved bits read 0. A write to an unmapped address or
-to a read-only register completes with ``apb_pslverr`` high and changes
-nothing.
+few cycles of the crossing. While the core is in reset, a transfer waits with
+``apb_pready`` low. The outcome of a transfer that meets a core or APB reset
+is given in Guthrie-PDU Specification, section 8. Reserved bits read 0. A
+write to an unmapped address or to a read-only register completes with
+``apb_pslverr`` high and changes nothing.
 
 .. table:: Register map
 
@@ -288,14 +307,18 @@ nothing.
    ===============  ======  =======================================================================
    Field            Bits    Description
    ===============  ======  =======================================================================
-   HEADER_DIGEST    0       Header digests present and checked (reset 0)
-   DATA_DIGEST      1       Data digests present and checked (reset 0)
-   RESTART          8       Write 1 to restart the lane: framing state and sequence number cleared
+   HEADER_DIGEST    0       Header digests present and checked (reset 0), applied as section 6 gives
+   DATA_DIGEST      1       Data digests present and checked (reset 0), applied as section 6 gives
+   RESTART          8       Write 1 to restart the lane (section 6). Framing state, partly packed
+                            bytes, resynchronisation and sequence number are cleared, and
+                            descriptors already made are kept. Reads 0
    RESYNC           0       Status: the lane is in resynchronisation
-   IDLE             1       Status: no partial PDU and no descriptor in the lane
+   IDLE             1       Status: the lane's ``idle`` output (section 6)
    HEADER_ERRORS    15:0    Errors register: failed header digests, saturating; writing any value clears
    DATA_ERRORS      31:16   Errors register: failed data digests, saturating; writing any value clears
    ===============  ======  =======================================================================
+
+RESYNC and IDLE of lanes 2 and 3 read 0 while their clamp acts.
 
 The ID register's bits 7:0, the functional revision, are
 metal-programmable: each bit is chosen by one connection to a tie cell, so
@@ -303,9 +326,9 @@ a fix in the metal layers alone raises the revision without new base
 layers. Release 1.4 reads 0x01, as release 1.3 did. Firmware should read
 the revision and not infer it from the release.
 
-A lane restart takes effect at a PDU boundary of the stream as the firmware
-knows it: the firmware restarts a lane only after the TCP engine has resumed
-the stream at a PDU boundary. Digest enables must not change inside a PDU.
+A lane restart must take effect at a PDU boundary of the stream, so the TCP
+engine holds the lane's stream at a PDU boundary until the RESTART write has
+completed. Digest enables must not change inside a PDU.
 
 Table operations pass through the arbiter as pipeline slots, in order with the
 descriptors around them (section 5). After a core reset the block clears every
@@ -313,8 +336,9 @@ session control and statistics word and every open-task count, which takes
 256 cycles. Descriptors and table operations wait for that sweep, and lanes
 may take beats meanwhile. The other table words are undefined until firmware
 or a task open writes them. A table operation on an unmapped table, a write to
-a read-only table or an index beyond the table completes with
-``apb_pslverr`` high and is not issued. The tables are the following.
+a read-only table, a read of table 12 or an index beyond the table completes
+with ``apb_pslverr`` high and is not issued. An APB read of TABLE_COMMAND
+returns 0 and completes without an error. The tables are the following.
 
 .. table:: Tables
 
@@ -357,6 +381,7 @@ or resource.
    Park and drain on one edge                      Cannot occur: the parked store takes one access a cycle by design
    Task open beside a locator write                Both use port B of the task table. The open is never refused; a locator write to another index is kept and forwarded. The same index cannot occur, since a task gets no Data-Out before its first R2T
    Two write commands on consecutive cycles        Different task indices; no index is given out twice
+   Table 12 close beside an R2T of the same task   An R2T whose first beat is already valid on ``tcp_r2t_`` is sent whole, and no R2T of the task starts after the close
    Command and Data-Out heads in several lanes     Round robin over the lanes with a head that its unit can take
    ==============================================  ==============================================================
 
@@ -379,13 +404,13 @@ core reset and, for lanes 2 and 3, by ``pm_switched_reset``.
    ``rx_session``              in     8      As ``tcp_rxN_session``
    ``rx_valid``                in     1      Beat valid, already gated by the clamp
    ``rx_ready``                out    1      Low in reset and while the FIFO is full
-   ``header_digest_enable``    in     1      From the lane's control register
-   ``data_digest_enable``      in     1      From the lane's control register
-   ``restart``                 in     1      One-cycle lane restart
+   ``header_digest_enable``    in     1      From the lane's control register (below)
+   ``data_digest_enable``      in     1      From the lane's control register (below)
+   ``restart``                 in     1      One-cycle lane restart, clearing what RESTART lists (section 4)
    ``desc_valid``              out    1      Descriptor valid, from a register
    ``desc_data``               out    160    Descriptor, from a register
-   ``desc_ready``              in     1      Descriptor taken on this edge
-   ``idle``                    out    1      No partial PDU and no descriptor held
+   ``desc_ready``              in     1      Descriptor taken on this edge, ignored while ``desc_valid`` is low
+   ``idle``                    out    1      Lane idle (below)
    ``resync``                  out    1      In resynchronisation
    ``header_digest_error``     out    1      One-cycle pulse per failed header digest
    ``data_digest_error``       out    1      One-cycle pulse per failed data digest
@@ -394,6 +419,19 @@ core reset and, for lanes 2 and 3, by ``pm_switched_reset``.
    ``scan_in``                 in     4      Scan chain inputs
    ``scan_out``                out    4      Scan chain outputs
    ==========================  =====  =====  ===============================================
+
+The values of ``restart``, ``header_digest_enable`` and ``data_digest_enable``
+sampled at a clock edge act on the beat taken at that edge and on every later
+beat. Beats taken earlier are framed and checked with the values that they
+were taken with. A PDU whose last beat was taken before a restart therefore
+still gives its descriptor, the next PDU is numbered 0, and an enable change
+between two PDUs applies to the second. At the top level a LANE_CONTROL write
+reaches the lane a few edges after the register file performs it.
+
+``idle`` is low while the lane holds a partial PDU or a descriptor, and in the
+cycle after it takes a beat outside resynchronisation, a beat with ``keep`` at
+zero included. It is high otherwise. A lane in resynchronisation discards its
+beats and holds no partial PDU.
 
 The descriptor is 160 bits, with bit 159 giving its kind. The two layouts are
 the following.

@@ -65,8 +65,10 @@ specification must state.
   never holds more commands than the slot range (w < 2^k).
 * The slot ranges of enabled sessions are disjoint.
 * A session is reinstated only after every lane that carried it has been
-  lost or restarted. The control-word write clears the slot range, and
-  ExpCmdSN and MaxCmdSN are written after it.
+  lost or restarted.
+* At session setup ExpCmdSN and MaxCmdSN are written while the session is
+  disabled, then the control word with ENABLE set. An enabled session is
+  first disabled by a control-word write, which also clears its slot range.
 
 With these rules a drained entry always carries the expected session and
 CmdSN. The RTL still compares the drained entry's session and CmdSN low bits

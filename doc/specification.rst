@@ -104,8 +104,9 @@ checked. A command PDU with a data segment (Text, or NOP-Out with ping data)
 gives it after the data digest, because a command whose data digest fails
 must leave its CmdSN unconsumed. Such a PDU still gives a descriptor, marked
 rejected. Data-Out PDUs give theirs after the data digest. Every PDU carries
-a 32-bit sequence number, counted from 0 at each lane reset and restart, with
-which the host finds the full header in the receive ring.
+a 32-bit sequence number, counted from 0 at each lane reset and restart, which
+the host uses to find the full header in the receive ring (Guthrie-PDU
+Interface, section 2).
 
 Descriptors wait in a FIFO of ``DESC_FIFO_DEPTH`` entries (2 to 8, set to 2
 in section 6). The FIFO is a flop array with a clock gate per entry, and its
@@ -125,9 +126,9 @@ beat only when the port shows the transfer. Each switched lane's clamps are
 driven from a register of their own, placed beside them, that samples
 ``pm_clamp_enable`` and is set by a core reset. The clamps therefore act one
 edge after the pin changes, and the switched lanes stay clamped until the
-power manager has been sampled once. The register of lane 2 is the one that
-the lane status register reads. The output clamps sit behind the lanes'
-output registers and add one gate to the arbiter's input path.
+power manager has been sampled once. POWER_STATUS bit 0 reads the register
+of lane 2. The output clamps sit behind the lanes' output registers and add
+one gate to the arbiter's input path.
 
 The arbiter issues at most one slot per cycle, registered as stage A of the
 pipeline. Drains come first, then configuration operations, then the lanes in
@@ -446,12 +447,15 @@ Table operations leave the register file as the ``cfg_`` stream and pass the
 arbiter as slots of kind 2. Tables 0 to 3 belong to the sequencer and tables
 4 to 12 to the task unit. A unit answers a read with a one-cycle pulse and a
 write with nothing. A table command for an unmapped table, a write to a
-read-only table, or an index of 256 or more for tables 0 to 5 completes with
-``apb_pslverr`` high and does nothing.
+read-only table, a read of table 12, or an index of 256 or more for tables 0
+to 5 completes with ``apb_pslverr`` high and does nothing.
 
 The lanes take their digest enables and restart from the lane control
-registers, and their error pulses feed the saturating counters of the lane
-error registers. The ``pm_`` inputs are synchronous to ``clk``.
+registers. A LANE_CONTROL write reaches the lane a few edges after the
+register file performs it, and the lane applies it from the beat taken at the
+edge that samples it (Guthrie-PDU Interface, section 6). The lanes' error
+pulses feed the saturating counters of the lane error registers. The ``pm_``
+inputs are synchronous to ``clk``.
 ``pm_switched_reset`` is registered and drives the reset register of lanes 2
 and 3. ``pm_switched_idle`` is driven from a register that samples the
 clamped idle outputs of lanes 2 and 3, so it reads 0 while the clamp is
@@ -864,12 +868,15 @@ Each of the three resets can act alone. Their effects are given below.
    ========================  ==============================================================
    Reset                     Effect
    ========================  ==============================================================
-   ``rst_n`` (core)          Resets everything in the core domain, the four lanes included.
-                             The reset sweep follows. APB transfers wait with
-                             ``apb_pready`` low and complete after the reset, table
-                             operations after the sweep
-   ``presetn`` (APB)         Resets the APB slave on ``pclk`` only, and the core runs on
-                             with its registers and tables kept
+   ``rst_n`` (core)          Resets everything in the core domain, the four lanes included,
+                             and the handshake of the APB slave (the request, the
+                             acknowledge synchronizer and ``apb_pready``), asserted with
+                             ``rst_n`` and released through a ``reset_sync`` on ``pclk``.
+                             The core side's response (read data and error) is kept. The
+                             reset sweep follows
+   ``presetn`` (APB)         Resets the APB slave on ``pclk`` only, except its request
+                             fields (address, direction and write data), which are kept.
+                             The core runs on with its registers and tables kept
    ``pm_switched_reset``     Resets lanes 2 and 3 only. Their partial PDUs and the
                              descriptors in their FIFOs are lost, and their sequence
                              numbers restart at 0. Descriptors already taken by the
@@ -881,9 +888,17 @@ During a core reset ``tcp_rxN_ready``, ``dma_command_valid``,
 transfer while the logic behind it is in reset. After the reset the maps are
 empty, every task index is free, the registers hold their reset values and
 every session is disabled by the sweep. MaxBurstLength and the task words
-stay undefined until written. A transfer that meets a core reset is performed
-after it, and once more if it had been performed before the reset. A
-transfer cut by an APB reset is performed once or not at all.
+stay undefined until written.
+
+An APB transfer that meets a core reset waits with ``apb_pready`` low, and
+after the reset the slave raises the held transfer's request again. The
+transfer is therefore performed after the reset, and once more if it had been
+performed before it. Such a write to a read-only register still completes
+with ``apb_pslverr`` high. A table command that meets a core reset acts, after
+the sweep, on TABLE_ADDRESS and TABLE_WRITE_DATA as the reset left them. A
+transfer whose ``apb_pready`` the master has already sampled high is complete
+and is not repeated. A transfer cut by an APB reset is performed once or not
+at all, with the fields that the master gave.
 
 A beat offered in the first cycle after a lane's reset ends is taken once
 ``tcp_rxN_ready`` rises. An APB transfer started in the first ``pclk`` cycle
