@@ -120,7 +120,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	cp $(TOP_DIR)/orfs/results/ihp-sg13g2/guthrie_pdu/base/1_2_yosys.v $@
 	cp $(TOP_DIR)/orfs/reports/ihp-sg13g2/guthrie_pdu/base/synth_stat.txt $(TOP_DIR)/synth_stat.txt
 
-$(eval $(call stage,TOP_RUN,$(TOP_DIR),floorplan,flow/guthrie_pdu/floorplan.tcl,$(TOP_DIR)/synth.v $(TOP_INPUTS)))
+$(eval $(call stage,TOP_RUN,$(TOP_DIR),floorplan,flow/guthrie_pdu/floorplan.tcl,$(TOP_DIR)/synth.v flow/guthrie_pdu/pins.txt $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),scan,flow/scan.tcl,$(TOP_DIR)/floorplan.odb $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),pdn,flow/guthrie_pdu/pdn.tcl,$(TOP_DIR)/scan.odb $(TOP_INPUTS)))
 $(eval $(call stage,TOP_RUN,$(TOP_DIR),global_place,flow/place.tcl,$(TOP_DIR)/pdn.odb flow/scan_chains.tcl flow/spares.tcl $(TOP_INPUTS)))

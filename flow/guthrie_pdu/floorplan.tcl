@@ -74,7 +74,6 @@ proc core_y {y} {
 # ----------------------------------------------------------------------------
 
 set strip_east        20.0
-set lane_column_east  520.0
 set arbiter_east      740.0
 set halo              40.0
 
@@ -205,18 +204,48 @@ create_blockage -region [list [core_x 0] $gap_south [expr {$lane_x + $lane_width
 
 # Lane streams face their lane on the west edge, R2T in the gap between the
 # halves, DMA on the east, APB at the north-east corner and the rest on the
-# south edge below the arbiter column.
-foreach lane {0 1 2 3} {
-    set_io_pin_constraint -pin_names [get_ports tcp_rx${lane}_*] \
-        -region left:[expr {$lane_y($lane) + 5}]-[expr {$lane_y($lane) + $lane_height - 5}]
+# south edge below the arbiter column. Every signal pin is placed where
+# release 1.3 has it, from pins.txt. place_pins chooses slots from the
+# netlist, and since dma_place_data[3] lost its tie cell it fills the east
+# edge in another order.
+set pin_rows {}
+set table [open $::env(FLOW_DIR)/guthrie_pdu/pins.txt]
+foreach line [split [read $table] \n] {
+    if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+        lappend pin_rows $line
+    }
 }
-set_io_pin_constraint -pin_names [get_ports tcp_r2t_*] -region left:$gap_south-$gap_north
-set_io_pin_constraint -pin_names [get_ports dma_*] -region right:*
-set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn}] \
-    -region top:[expr {[core_x [expr {$arbiter_east + $halo + 2 * $width(sequencer_north) + 2 * $halo}]]}]-[expr {$margin_x + $core_width}]
-set_io_pin_constraint -pin_names [get_ports {pm_* scan_* test_mode clk rst_n}] \
-    -region bottom:[core_x $lane_column_east]-[core_x $arbiter_east]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -corner_avoidance 0
+close $table
+
+# One row for every port
+set listed {}
+set unknown {}
+foreach row $pin_rows {
+    set pin [lindex $row 0]
+    if {[llength $row] != 7 || [dict exists $listed $pin] || [$block findBTerm $pin] eq "NULL"} {
+        lappend unknown $pin
+    }
+    dict set listed $pin 1
+}
+set unlisted {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && ![dict exists $listed [$term getName]]} {
+        lappend unlisted [$term getName]
+    }
+}
+if {[llength $unknown] > 0} {
+    error "floorplan.tcl: rows of pins.txt that name no port, repeat one or are malformed: [llength $unknown] ([lrange $unknown 0 9])"
+}
+if {[llength $unlisted] > 0} {
+    error "floorplan.tcl: ports without a row in pins.txt: [llength $unlisted] ([lrange $unlisted 0 9])"
+}
+
+# Pin placement
+foreach row $pin_rows {
+    lassign $row pin layer centre_x centre_y size_x size_y
+    place_pin -pin_name $pin -layer $layer -location [list $centre_x $centre_y] -pin_size [list $size_x $size_y] -placed_status
+}
+puts "pins: [llength $pin_rows] placed from pins.txt"
 
 # ----------------------------------------------------------------------------
 # Always-on strip
