@@ -86,27 +86,41 @@ dict for {bit ties} $revision_bits {
 
 # The ties are fixed before legalization, which then moves other cells
 # out of their way. Left movable, a tie was moved 6.24 um off its gate in
-# a trial. A pair goes east of its gate where the west side meets another
-# revision gate or pair.
+# a trial. A pair goes west of its gate, else east, else in the row above
+# or below, wherever it meets no other revision gate or pair: a trial with
+# the revision gates side by side found both sides of one taken.
 proc boxes_overlap {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
     return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
-set core [$block getCoreArea]
 set taken {}
 foreach {bit gate used_tie unused} $revision_pairs {
     set box [$gate getBBox]
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# The row that holds the span from x0 to x1 at y, or NULL. The SRAMs cut
+# rows into several pieces at one y.
+proc row_at {block x0 x1 y} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x0 && $x1 <= [$box xMax]} {
+            return $row
+        }
+    }
+    return NULL
+}
 foreach {bit gate used_tie unused} $revision_pairs {
     set box [$gate getBBox]
     set width [expr {[[$used_tie getMaster] getWidth] + [[$unused getMaster] getWidth]}]
+    set height [$box getDY]
     set spot ""
-    foreach side {west east} {
+    foreach {side shift} {west 0 east 0 west 1 east 1 west -1 east -1} {
         set x0 [expr {$side eq "west" ? [$box xMin] - $width : [$box xMax]}]
-        set candidate [list $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]
-        if {$x0 < [$core xMin] || $x0 + $width > [$core xMax]} {
+        set y0 [expr {[$box yMin] + $shift * $height}]
+        set candidate [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
+        set row [row_at $block $x0 [expr {$x0 + $width}] $y0]
+        if {$row eq "NULL"} {
             continue
         }
         set clear 1
@@ -116,23 +130,23 @@ foreach {bit gate used_tie unused} $revision_pairs {
             }
         }
         if {$clear} {
-            set spot [list $side $x0]
+            set spot [list $side $x0 $y0 [$row getOrient]]
             break
         }
     }
     if {$spot eq ""} {
         error "detail.tcl: no room beside [$gate getName] for the ties of $bit"
     }
-    lassign $spot side x
+    lassign $spot side x y orient
     set ties [expr {$side eq "west" ? [list $unused $used_tie] : [list $used_tie $unused]}]
     foreach tie $ties {
-        $tie setOrient [$gate getOrient]
-        $tie setLocation $x [$box yMin]
+        $tie setOrient $orient
+        $tie setLocation $x $y
         $tie setPlacementStatus FIRM
         set x [expr {$x + [[$tie getMaster] getWidth]}]
     }
-    lassign $spot side x0
-    lappend taken [list $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]
+    lassign $spot side x0 y0
+    lappend taken [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
 }
 
 if {[llength $revision_pairs] > 0} {

@@ -4,10 +4,15 @@
 # ============================================================================
 
 # SCAN_CHAINS pairs each clock with its chain numbers, e.g. {clk {0 1 2 3}}.
-# Every chain is cut from one serpentine walk over the clock's flops, so
-# neighbours on the die are neighbours in the chain. A synchronizer's second
-# stage is taken straight after its first, so the first stage feeds nothing
-# else and no chain ends on it.
+# Every chain is cut from one walk over the clock's flops, taken branch by
+# branch: the flops behind one clock gate, or on the ungated clock, follow
+# each other in a serpentine walk over their own area, and the branches
+# follow each other in a serpentine walk over their centroids. A shift path
+# between two branches needs hold delay for their skew, and route20's
+# location-only walk crossed branches so often that 1,468 of its 1,966 scan
+# hold cells sat between two gates. A synchronizer's second stage is taken
+# straight after its first, so the first stage feeds nothing else and no
+# chain ends on it.
 
 set block      [ord::get_db_block]
 set buffer     [[ord::get_db] findMaster sg13g2_buf_2]
@@ -16,21 +21,47 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 dict for {clock chains} $::env(SCAN_CHAINS) {
 
-    # Flops of this clock, by band and then across, alternating direction.
-    # Macros count as registers of the clock too and are left out.
-    set walk {}
+    # Flops of this clock by branch. Macros count as registers of the clock
+    # too and are left out.
+    set branches {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
         set inst [sta::sta_to_db_inst $cell]
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        set across [expr {$row % 2 ? -$x : $x}]
-        lappend walk [list $row $across $inst]
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set walk [lsort -integer -index 1 $walk]
-    set walk [lsort -integer -index 0 $walk]
+
+    # Branches by the serpentine place of their centroid, and each branch's
+    # flops by band and then across, alternating direction
+    set order {}
+    dict for {net flops} $branches {
+        set x_sum 0.0
+        set y_sum 0.0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set x_sum [expr {$x_sum + $x}]
+            set y_sum [expr {$y_sum + $y}]
+        }
+        set flop_count [llength $flops]
+        set row [expr {int($y_sum / $flop_count) / $band}]
+        set across [expr {$row % 2 ? -int($x_sum / $flop_count) : int($x_sum / $flop_count)}]
+        lappend order [list $row $across $flops]
+    }
+    set order [lsort -integer -index 1 $order]
+    set order [lsort -integer -index 0 $order]
+    set walk {}
+    foreach branch $order {
+        set steps {}
+        foreach inst [lindex $branch 2] {
+            lassign [$inst getLocation] x y
+            set row [expr {$y / $band}]
+            set across [expr {$row % 2 ? -$x : $x}]
+            lappend steps [list $row $across $inst]
+        }
+        set steps [lsort -integer -index 1 $steps]
+        lappend walk {*}[lsort -integer -index 0 $steps]
+    }
 
     # Synchronizer pairs
     set partner {}
