@@ -637,11 +637,14 @@ if {[info exists ::env(REPAIR_MAX_TRANSITION)]} {
     set_max_transition $::env(REPAIR_MAX_TRANSITION) [current_design]
 }
 # Setup repair aims above the flow's margin by what extraction has taken
-# back from its estimate: on route4's detailed route, rounds that repair
-# estimated at -0.513 and -0.026 ns extracted at -0.618 and -0.101 ns
-# (route5 and route6), 75 to 105 ps worse, since changed nets route longer
-# than their Steiner trees
-set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.10}]
+# back from its estimate, since changed nets route longer than their
+# Steiner trees: on route4's detailed route, rounds that repair estimated
+# at -0.513 and -0.026 ns extracted at -0.618 and -0.101 ns (route5 and
+# route6), 75 to 105 ps worse. With the reset and lane fixes in the RTL,
+# rounds that estimated +0.151 to +0.154 ns extracted at -0.547, -0.186
+# and -0.075 ns in two runs, 0.23 to 0.70 ns worse, so the aim is 0.30 ns
+# above the margin.
+set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.30}]
 # Hold repair aims above the flow's margin for the same reason. A hold
 # buffer that takes a register's other loads off its output leaves the
 # violating pin on a changed net, whose estimate then carries more

@@ -331,11 +331,9 @@ proc hanging_groups {detached} {
     return $groups
 }
 
-# Tree outputs within CTS_REGISTER_REACH um of a point, or all of them
-# where none is. A register group hung on a driver 1,081 um away lost
-# 0.14 ns to the slow edge of its long wire in a trial.
-proc drivers_within {drivers x y} {
-    set reach [expr {$::env(CTS_REGISTER_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+# Tree outputs within a reach of a point, or all of them where none is
+proc drivers_within {drivers x y reach} {
+    set reach [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set near {}
     foreach driver $drivers {
         lassign [$driver getAvgXY] found dx dy
@@ -344,6 +342,27 @@ proc drivers_within {drivers x y} {
         }
     }
     return [expr {[llength $near] > 0 ? $near : $drivers}]
+}
+
+# The drivers that a register group with a lead chooses from: those within
+# CTS_REGISTER_REACH um, since a group hung on a driver 1,081 um away lost
+# 0.14 ns to the slow edge of its long wire in a trial. Where none of them
+# comes within 0.05 ns of the target, the reach is doubled, twice at most:
+# a trial's group of six control SRAM read registers found only drivers at
+# 2.655 ns within its reach, against a target of 2.354 ns, and launched
+# its paths into stage D 0.57 ns after their capture.
+proc lead_drivers {drivers x y target} {
+    foreach scale {1 2 4} {
+        set near [drivers_within $drivers $x $y [expr {$scale * $::env(CTS_REGISTER_REACH)}]]
+        set best [nearest_driver $near $x $y $target]
+        if {$best ne ""} {
+            lassign $best driver arrival distance
+            if {abs($arrival + 0.06 + 0.00026 * $distance - $target) <= 0.05} {
+                break
+            }
+        }
+    }
+    return $near
 }
 
 proc pin_name {iterm} {
@@ -383,7 +402,7 @@ proc attach_macro_clocks {detached} {
         }
         set target [expr {[pin_reference $entry $registers $x $y] - [macro_lead $entry]}]
         if {[register_lead [[lindex $iterms 0] getInst]] ne ""} {
-            set drivers [drivers_within $drivers $x $y]
+            set drivers [lead_drivers $drivers $x $y $target]
         }
         set best [nearest_driver $drivers $x $y $target]
         if {$best eq ""} {
@@ -481,7 +500,7 @@ proc correct_macro_clocks {detached} {
             continue
         }
         if {[register_lead [$iterm getInst]] ne ""} {
-            set drivers [drivers_within $drivers $x $y]
+            set drivers [lead_drivers $drivers $x $y [expr {$arrival - $error}]]
         }
         if {[move_hanging_buffer $buffer $drivers $x $y [expr {$arrival - $error}]] ne ""} {
             incr moved
