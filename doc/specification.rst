@@ -1309,7 +1309,10 @@ In ``shift`` both clocks run at 40.0 ns with ``scan_en`` and ``test_mode``
 high. ``test_mode`` opens every clock gate and takes every reset straight
 from its pin, the lane resets and the clamp included, to avoid resetting a
 lane while shifting. Chains 8 to 15 need ``VDD_SW`` on and the clamp
-released. No chain ends on the first stage of a synchronizer. The three
+released. No chain ends on the first stage of a synchronizer. A chain takes
+the flops of one clock branch (one clock gate, or the ungated clock) one
+after another, so that few shift paths run between branches whose clocks
+arrive at different times and need hold delay for it. The three
 512-bit maps and the command FIFO alone hold 2,560 flops. The first
 synthesis gave 7,414 flops at the top level, more than the ten chains first
 planned could take, so the top level has fourteen core-clock chains
