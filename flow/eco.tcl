@@ -664,76 +664,84 @@ while {1} {
     set places [cell_places $block]
     set pins   [net_pins $block]
 
-    global_route -start_incremental
-    est::set_parasitics_src placement
+    # Repair. A round whose repair stops on an error is dropped like one
+    # whose route fails: route21's third round stopped in repair_timing
+    # on RSZ-0074 (no tree from the global routes of a net) and took the
+    # stage down with the two rounds before it.
+    set failed [catch {
+        global_route -start_incremental
+        est::set_parasitics_src placement
 
-    buffer_clock_slew $eco_round
-    correct_port_gates
-    repair_design -slew_margin 20 -cap_margin 20
-    report_figures design
+        buffer_clock_slew $eco_round
+        correct_port_gates
+        repair_design -slew_margin 20 -cap_margin 20
+        report_figures design
 
-    # Removing a buffer merges two routed nets, which the incremental global
-    # route cannot do on stored guides (GRT-0703)
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-    report_figures setup
-    skew_endpoints $eco_round $setup_margin
-    report_figures skew
-    repair_timing -hold -hold_margin $hold_margin
-    report_figures hold
+        # Removing a buffer merges two routed nets, which the incremental global
+        # route cannot do on stored guides (GRT-0703)
+        repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+        report_figures setup
+        skew_endpoints $eco_round $setup_margin
+        report_figures skew
+        repair_timing -hold -hold_margin $hold_margin
+        report_figures hold
 
-    # Sizing for setup and the hold buffers leave a few new slew and load misses
-    repair_design -slew_margin 20 -cap_margin 20
-    report_figures design
-    buffer_limits $eco_round
-    report_figures limits
+        # Sizing for setup and the hold buffers leave a few new slew and load misses
+        repair_design -slew_margin 20 -cap_margin 20
+        report_figures design
+        buffer_limits $eco_round
+        report_figures limits
 
-    legalize_changed $block $places
-    destroy_changed_wires $block $places $pins
-    global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
-    report_figures placed
-    report_checks -path_delay max -corner slow -group_path_count 10 -format end
-    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
-    report_checks -path_delay min -corner fast -format end
+        legalize_changed $block $places
+        destroy_changed_wires $block $places $pins
+        global_route -end_incremental -congestion_report_file $level_dir/eco_congestion.rpt
+        report_figures placed
+        report_checks -path_delay max -corner slow -group_path_count 10 -format end
+        report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+        report_checks -path_delay min -corner fast -format end
 
-    # Nets that broke the antenna rule before the change get their diodes
-    # now, so that one detailed route serves both
-    add_diodes $block
+        # Nets that broke the antenna rule before the change get their diodes
+        # now, so that one detailed route serves both
+        add_diodes $block
+    } message]
 
     # Detailed route, then up to three antenna rounds
     set name eco_route_r$eco_round
     set close_left 0
-    set failed [catch {
-        route_eco $block $level_dir $name
-        set drc_report $level_dir/${name}_drc.rpt
-        set diode_round 0
-        while {[check_antennas -report_file $level_dir/${name}_antenna_$diode_round.rpt] > 0 && $diode_round < 3} {
-            if {[add_diodes $block] == 0} {
-                break
+    if {!$failed} {
+        set failed [catch {
+            route_eco $block $level_dir $name
+            set drc_report $level_dir/${name}_drc.rpt
+            set diode_round 0
+            while {[check_antennas -report_file $level_dir/${name}_antenna_$diode_round.rpt] > 0 && $diode_round < 3} {
+                if {[add_diodes $block] == 0} {
+                    break
+                }
+                incr diode_round
+                route_eco $block $level_dir ${name}_$diode_round
+                set drc_report $level_dir/${name}_${diode_round}_drc.rpt
             }
-            incr diode_round
-            route_eco $block $level_dir ${name}_$diode_round
-            set drc_report $level_dir/${name}_${diode_round}_drc.rpt
-        }
-        # Cuts that layout extraction would join (cut_spacing.tcl): both
-        # nets of each pair are routed again, once
-        set pairs [close_cuts $block]
-        puts "eco round $eco_round: [llength $pairs] pairs of close cuts"
-        if {[llength $pairs] > 0} {
-            foreach pair $pairs {
-                puts "eco close cuts: $pair"
-                foreach net_name [lrange $pair 1 2] {
-                    set net [$block findNet $net_name]
-                    if {[$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
+            # Cuts that layout extraction would join (cut_spacing.tcl): both
+            # nets of each pair are routed again, once
+            set pairs [close_cuts $block]
+            puts "eco round $eco_round: [llength $pairs] pairs of close cuts"
+            if {[llength $pairs] > 0} {
+                foreach pair $pairs {
+                    puts "eco close cuts: $pair"
+                    foreach net_name [lrange $pair 1 2] {
+                        set net [$block findNet $net_name]
+                        if {[$net getWire] ne "NULL"} {
+                            odb::dbWire_destroy [$net getWire]
+                        }
                     }
                 }
+                route_eco $block $level_dir ${name}_cuts
+                set drc_report $level_dir/${name}_cuts_drc.rpt
+                set close_left [llength [close_cuts $block]]
+                puts "eco round $eco_round: $close_left pairs of close cuts after routing them again"
             }
-            route_eco $block $level_dir ${name}_cuts
-            set drc_report $level_dir/${name}_cuts_drc.rpt
-            set close_left [llength [close_cuts $block]]
-            puts "eco round $eco_round: $close_left pairs of close cuts after routing them again"
-        }
-    } message]
+        } message]
+    }
     if {!$failed} {
         set antennas [check_antennas -report_file $level_dir/eco_antenna.rpt]
         set violations [route_violations $drc_report]
@@ -745,9 +753,9 @@ while {1} {
     if {$failed} {
         if {$best_round == 0} {
             write_db $level_dir/eco_failed.odb
-            error "eco.tcl: round $eco_round's detailed route failed: $message"
+            error "eco.tcl: round $eco_round failed: $message"
         }
-        puts "eco round $eco_round's detailed route failed ($message) and is not kept"
+        puts "eco round $eco_round failed ($message) and is not kept"
         break
     }
 
