@@ -527,6 +527,22 @@ proc buffer_limits {round} {
                 lappend loads [pin_of $iterm]
             }
         }
+
+        # A driver of ports alone has no loads to move behind a buffer. In
+        # route22 the port buffer of tcp_r2t_data[59] (sg13g2_buf_1, 300 fF)
+        # drove 0.31 pF, 990 um to its west-edge pin, so it is swapped for
+        # an sg13g2_buf_4 (1.2 pF).
+        if {[llength $loads] == 0} {
+            set inst [$driver getInst]
+            if {[string match sg13g2_buf_1 [[$inst getMaster] getName]]} {
+                $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+                incr count
+                puts "eco limits: $name over $::eco_limit_pct% of its capacitance limit, drives ports alone, now sg13g2_buf_4"
+            } else {
+                puts "eco limits: $name over $::eco_limit_pct% of its capacitance limit, drives ports alone, left as [[$inst getMaster] getName]"
+            }
+            continue
+        }
         incr count
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $loads \
             -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
