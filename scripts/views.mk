@@ -113,8 +113,11 @@ views_model_slacks = \
 VIEWS_TRANSITIONS          := 0.02 0.1 0.3 0.6 1.0
 VIEWS_CLOCK_TRANSITIONS    := 0.02 0.15 0.4
 VIEWS_TRANSITION_REFERENCE := 0.1
+# rst_n resets both clock domains of the top, so its slacks are also taken
+# by capture clock
+VIEWS_CLOCKED_INPUTS       := rst_n
 views_transitions = VIEWS_TRANSITIONS="$(VIEWS_TRANSITIONS)" VIEWS_CLOCK_TRANSITIONS="$(VIEWS_CLOCK_TRANSITIONS)" \
-                    VIEWS_TRANSITION_REFERENCE=$(VIEWS_TRANSITION_REFERENCE)
+                    VIEWS_TRANSITION_REFERENCE=$(VIEWS_TRANSITION_REFERENCE) VIEWS_CLOCKED_INPUTS="$(VIEWS_CLOCKED_INPUTS)"
 
 # $(call views_model,LEVEL,CORNER): Liberty model in func, one corner a
 # session: write_timing_model's model, its slack per port and edge without

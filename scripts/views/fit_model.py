@@ -31,9 +31,11 @@
 #     unknown; in shift neither does, and shift is timed from the netlist;
 #   - output transitions and the load tables' shape stay as written.
 # The model check then times it with the constraints' drivers and loads,
-# which the fit did not use. An arc with a path on one side only, a port
-# with paths but no arc, and a pin with arcs to two clocks are faults, and
-# nothing is written.
+# which the fit did not use. A pin with arcs to two clocks (rst_n, which
+# resets both clock domains) is fitted arc by arc from the slacks of the
+# paths that each clock captures, the rows PIN@CLOCK. An arc with a path on
+# one side only, a port with paths but no arc, and a pin with arcs to two
+# clocks but no rows by clock are faults, and nothing is written.
 
 import argparse
 import math
@@ -127,6 +129,18 @@ class Fit:
         self.faults = []
         self.offsets = []
         self.arcs = {}
+        self.clocks_of = {}
+
+    def read_clocks(self, lines):
+        """The related clocks of each pin's fitted arcs"""
+        pin = None
+        for line in lines:
+            named = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
+            if named:
+                pin = named.group(1)
+            related = re.match(r'\s*related_pin\s*:\s*"([^"]+)"\s*;', line)
+            if related and pin is not None:
+                self.clocks_of.setdefault(pin, set()).add(related.group(1))
 
     def offset(self, pin, label, bound, edge, for_min_arc):
         """The model's slack less flat timing's (the reverse for the early
@@ -189,13 +203,19 @@ class Fit:
         if kind not in FITTED:
             self.faults.append(f"{pin}: arc of type {kind} is not fitted")
             return lines
-        self.arcs.setdefault(pin, set()).add(related.group(1) if related else "")
-        if len(self.arcs[pin]) > 1:
-            self.faults.append(f"{pin}: arcs to {' and '.join(sorted(self.arcs[pin]))}")
-        fitted = self.tables(pin, lines, FITTED[kind], False)
+        clock = related.group(1) if related else ""
+        self.arcs.setdefault(pin, set()).add(clock)
+        key = pin
+        if len(self.clocks_of.get(pin, ())) > 1:
+            key = f"{pin}@{clock}"
+            if key not in self.flat or key not in self.model:
+                self.faults.append(f"{pin}: arcs to {' and '.join(sorted(self.clocks_of[pin]))}, "
+                                   f"and no slacks by clock")
+                return lines
+        fitted = self.tables(key, lines, FITTED[kind], False)
         if kind != "rising_edge":
             return fitted
-        early = self.tables(pin, lines, "min", True)
+        early = self.tables(key, lines, "min", True)
         return conditional(fitted, ARC_PINS["max"]) + conditional(early, ARC_PINS["min"])
 
     def tables(self, pin, lines, bound, for_min_arc):
@@ -246,6 +266,7 @@ def main():
         fit = Fit(read_slacks(arguments.model_slacks), read_slacks(arguments.flat_slacks))
         with open(arguments.written) as stream:
             lines = stream.readlines()
+        fit.read_clocks(lines)
     except (OSError, ValueError) as error:
         print(f"views fit {label}: FAIL, {error}")
         return 1
@@ -286,7 +307,7 @@ def main():
 
     # Every port with a path in flat timing has an arc
     for pin, (direction, labels) in sorted(fit.flat.items()):
-        if pin not in fit.arcs and any(math.isfinite(value) for slacks in labels.values()
+        if "@" not in pin and pin not in fit.arcs and any(math.isfinite(value) for slacks in labels.values()
                                        for value in slacks.values()):
             fit.faults.append(f"{pin}: paths in flat timing and no arc in the model")
 

@@ -104,20 +104,25 @@ puts "views port slacks $level $corner $side: [file tail $::env(VIEWS_RESULT)]"
 # first of VIEWS_CLOCK_TRANSITIONS (ns) the inputs are timed at each of
 # VIEWS_TRANSITIONS (ns); at the others, at VIEWS_TRANSITION_REFERENCE only.
 # The outputs are timed at the constraints' load at every clock transition.
-proc port_slacks {stream port label} {
+proc port_slacks {stream port label {clock ""}} {
     set direction [get_property $port direction]
     set option [expr {$direction eq "input" ? "from" : "to"}]
+    set capture [expr {$clock eq "" ? {} : [list -to [get_clocks $clock]]}]
     set slacks {}
     foreach bound {max min} {
         foreach edge {rise fall} {
             set worst inf
-            foreach end [find_timing_paths -${edge}_$option $port -path_delay $bound -group_path_count 1] {
+            foreach end [find_timing_paths -${edge}_$option $port {*}$capture -path_delay $bound -group_path_count 1] {
                 set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
             }
             lappend slacks $worst
         }
     }
-    puts $stream [format "%s %s %s %s %s %s %s" [get_full_name $port] $direction $label {*}$slacks]
+    set name [get_full_name $port]
+    if {$clock ne ""} {
+        append name @$clock
+    }
+    puts $stream [format "%s %s %s %s %s %s %s" $name $direction $label {*}$slacks]
 }
 
 if {[info exists ::env(VIEWS_ARCS)]} {
@@ -149,6 +154,13 @@ if {[info exists ::env(VIEWS_ARCS)]} {
             set_input_transition $transition $data_inputs
             foreach port $data_inputs {
                 port_slacks $stream $port $transition:$clock_transition
+            }
+            # Rows by capture clock for the inputs named in VIEWS_CLOCKED_INPUTS,
+            # whose model arcs go to more than one clock
+            foreach name [expr {[info exists ::env(VIEWS_CLOCKED_INPUTS)] ? $::env(VIEWS_CLOCKED_INPUTS) : {}}] {
+                foreach clock [lmap item [all_clocks] {get_full_name $item}] {
+                    port_slacks $stream [get_ports $name] $transition:$clock_transition $clock
+                }
             }
         }
         set first 0
