@@ -14,52 +14,52 @@ Ports, registers and ordering rules are specified in Guthrie-PDU Interface,
 and the architecture in Guthrie-PDU Specification.
 
 Release 1.3 (commit ade6f04, tag ``v1.3``) is the block handed over.
-Layout revision B, meant as release 1.4, is an all-layer revision of the
-same block for the same socket (Guthrie-PDU Specification, section 15).
-Its run route20, one uninterrupted ``make -j 3 signoff`` from a clean
-clone, signed off both levels, but 71 of the top's east-edge pins sit in
-other slots than release 1.3's, so it is not yet a drop-in and is not
-released (run record "Layout revision B and release 1.4 (route18 to
-route20)"). What chip integration will see of revision B is the
-following.
+Layout revision B is an all-layer revision of the same block for the same
+socket (Guthrie-PDU Specification, section 15). Its current layout,
+route22, carries three RTL fixes of the reset behaviour of the APB slave
+and of the lane's configuration inputs (Guthrie-PDU Specification, section
+8, and Interface, section 6), and signed off both levels (run record "Reset
+and lane configuration fixes, laid out (route21 and route22)"). No release
+tag has been made for it. What chip integration will see of revision B is
+the following.
 
-* The outline, the supply taps, the power intent, the clocks and the
-  function are those of release 1.3, and so are the pins once the
-  floorplan takes release 1.3's pin positions. The LEF abstracts of both
-  levels are compared with release 1.3's in the run record.
+* The outline, the supply taps, the power intent, the clocks and the pins
+  are those of release 1.3. Route22's pins, supply pins and outline equal
+  release 1.3's rebuilt top, and its lane LEF equals release 1.3's.
 * The GDS, the netlists, the SPEF and the timing models are new, from a
   fresh layout of both levels.
 * Both levels carry spare cells, and the ID register's functional
   revision is set in metal (section 15). The ID register reads
   0x4750_0101, as in release 1.3.
+* A core reset now also resets the APB slave's handshake, so a transfer
+  that meets it waits and is performed after it (section 8).
 * Setup at the slow corner has more margin than release 1.3's, and the
-  clock arrives at the session SRAM's read registers 0.30 ns ahead of the
+  clock arrives at the session SRAM's read registers ahead of the
   registers round them, which the timing models include.
 
-The block summary and the layout picture give route20's figures. The
+The block summary and the layout picture give route22's figures. The
 supply power, the port register arrivals and the IR tables of section 12
-are route15's (release 1.2), marked as such; route20's IR drop is in
+are route15's (release 1.2), marked as such; route22's IR drop is in
 section 14. Tables marked route9 (release 1.0) were not
-measured again: the pins, taps and scan chains come from the floorplan and
-scan scripts, which have not changed since, and route20's simulations
-passed on the same chains and commands. The main figures are the
-following.
+measured again: the pins and taps come from the floorplan scripts and the
+release 1.3 pin table, and route22's simulations passed on its own chains
+and commands. The main figures are the following.
 
-.. table:: Block summary, route20
+.. table:: Block summary, route22
 
    ========================  ==========================================================
    Item                      Value
    ========================  ==========================================================
    Die                       2,870.88 x 1,935.36 um
    Core                      2,810.40 x 1,874.88 um, 30.24 um inside the die
-   Utilization               56.57% (cells of both levels and SRAMs over the core)
+   Utilization               55.99% (cells of both levels and SRAMs over the core)
    Supplies                  ``VDD`` and ``VDD_SW`` at 1.2 V, ``VSS`` common
    Switched domain           Lanes 2 and 3 (``u_lane2``, ``u_lane3``) on ``VDD_SW``
    Signal layers             Metal1 to Metal5
    Grid layers               Metal1 rails, Metal5, TopMetal1 and TopMetal2
    Clocks                    ``clk`` 125 MHz, ``pclk`` 50 MHz, asynchronous
    Modes                     ``func``, ``sw_off``, ``shift``
-   Power on the workload     50.40 mW at the typical corner
+   Power on the workload     49.90 mW at the typical corner
    DRC, LVS, antenna         0 errors, 13 of 13 items pass, 0 nets
    ========================  ==========================================================
 
@@ -90,7 +90,7 @@ the output column east of them, as the picture below shows.
 
 .. figure:: ../runs/guthrie_pdu_layout.png
 
-   Routed top level of route20 without routing, grid and fill: lanes 0 and 1
+   Routed top level of route22 without routing, grid and fill: lanes 0 and 1
    (light) and 2 and 3 (the switched region, darker) in the west column, the
    SRAM rows with their keep-outs, and the standard cells in the streets and
    columns
@@ -453,8 +453,8 @@ and ``pm_clamp_enable`` low, since their outputs pass the clamps. A
 ``scan_out`` bit is defined only once a pattern has been shifted in, and
 must not be read outside scan. Spare flops are on no chain. The scan
 shift simulation of the final netlist (``make sim-scan``) passed on
-route20 through all 31 chains, with 8,531 bits compared and none wrong
-(route17: 8,779).
+route22 through all 31 chains, with 8,511 bits compared and none wrong
+(route20: 8,531).
 
 10 Views
 ========
@@ -637,19 +637,16 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-Route20 (layout revision B) gives SIGNOFF PASS on the lane and the top
-(static IR drop 0.501% on ``VDD``, 0.310% on ``VDD_SW`` and 0.452% on
-``VSS`` at the top, summed with the lane's at 1.25 times the power
-0.675%, 0.435% and 0.628%),
-in the runs recorded with ``--record`` and in the runs with the release
-bars: the top in ``func``, ``sw_off`` and ``shift`` at every corner (setup
-+0.117 ns and hold +0.073 ns at worst), DRC 0, LVS 13 of 13 items,
-antenna 0, and the lane in both of its modes. The timing models pass their
-check (section 7). Three targets of the revision are open: the largest
-slew is 93.2% of its limit (an SRAM clock pin at fast), utilization is
-56.57%, and 71 east-edge pins sit in other slots than in release 1.3, so
-revision B is not yet a drop-in and release 1.3 stays the block handed
-over. The items below are limitations that no check covers.
+Route22 (layout revision B with the reset and lane configuration fixes)
+gives SIGNOFF PASS on the lane and the top (static IR drop 0.490% on
+``VDD``, 0.314% on ``VDD_SW`` and 0.469% on ``VSS`` at the top, summed
+with the lane's at 1.25 times the power 0.661%, 0.440% and 0.671%), in the
+runs recorded with ``--record`` and in the runs with the release bars: the
+top in ``func``, ``sw_off`` and ``shift`` at every corner (setup +0.206 ns
+and hold +0.096 ns at worst), DRC 0, LVS 13 of 13 items, antenna 0, and
+the lane in both of its modes. Every target of the revision is met. No
+release tag has been made, so release 1.3 stays the block handed over.
+The items below are limitations that no check covers.
 
 * Route9 (release 1.0) missed hold at the fast corner by 0.008 ns on one
   scan data input and had one LVS short between two nets whose Via1 cuts
@@ -667,13 +664,13 @@ over. The items below are limitations that no check covers.
   constraints. The fit takes the input's and the clock's transition as
   independent and keeps the written load tables' slope; the check bounds
   both at its two drive and load conditions (within 0.033 ns on route11).
-* The clock arrival at the top's registers spreads over 0.80 ns at the
-  slow corner on route20 (2.043 to 2.844 ns). The session SRAM's read
-  registers are hung 0.30 ns ahead of the registers round them, though two
-  of their five groups ended with no lead; these arrivals are inside the
-  block and in its timing model.
-* The scan chains, stitched by location, cross the gated branches, and
-  1,468 hold cells sit on scan data inputs between two clock gates.
+* The clock arrival at the top's registers spreads over 0.87 ns at the
+  slow corner on route22 (2.040 to 2.912 ns). The session SRAM's read
+  registers are hung 0.30 ns ahead of the registers round them; these
+  arrivals are inside the block and in its timing model.
+* Route22 is not one uninterrupted ``make signoff``: its routed repair was
+  restarted once, and its views check run again after a fix of the model
+  fit, each on the databases of the stages before.
 * When one session's consecutive commands reach the sequencer out of order,
   the block takes 0.61 commands per cycle instead of 1.0 (first bench, commit
   11c1efa).

@@ -1737,35 +1737,35 @@ was changed.
 * Hold cells. Release 1.3's final top held 2,961 hold delay cells: 1,714
   on scan data inputs (1,622 between registers of different clock gates),
   471 on data inputs between gated and free branches, 331 at SRAM inputs,
-  314 ahead of logic, 71 at ports, 54 at lane inputs and 6 others. The chains are
-  stitched by place and cross the gated branches.
+  314 ahead of logic, 71 at ports, 54 at lane inputs and 6 others. The chains
+  were then stitched by place and crossed the gated branches.
 
 15.6 Results
 ------------
 
-Route20, one ``make -j 3 signoff`` of the revision in a clean clone, gave
-the figures below against the targets of section 15.5 (run record "Layout
-revision B and release 1.4 (route18 to route20)").
+Route22, the revision with the reset and lane configuration fixes of
+section 8 and of Guthrie-PDU Interface, section 6, gave the figures below
+against the targets of section 15.5 (run record "Reset and lane
+configuration fixes, laid out (route21 and route22)").
 
-.. table:: Margins reached by route20
+.. table:: Margins reached by route22
 
    ====================================================  ==============================  ========
-   Figure                                                Route20                         Target
+   Figure                                                Route22                         Target
    ====================================================  ==============================  ========
-   Setup, ``func`` and ``sw_off``, slow, top / lane      +0.117 / +0.149 ns              Met
-   Hold, every mode, fast, top / lane                    +0.073 / +0.046 ns              Met
-   Load against the library limit                        85.6%                           Met
-   Slew against the library limit                        93.2% (SRAM clock pin, fast)    Missed
-   Port register offset, ``clk``, ``func``, ``sw_off``   0.283 ns                        Met
-   Power on the workload                                 50.40 mW                        Met
-   Utilization                                           56.57%                          Missed
+   Setup, ``func`` and ``sw_off``, slow, top / lane      +0.206 / +0.125 ns              Met
+   Hold, every mode, fast, top / lane                    +0.096 / +0.031 ns              Met
+   Load against the library limit                        84.8%                           Met
+   Slew against the library limit                        84.7% (SRAM address pin, slow)  Met
+   Port register offset, ``clk``, ``func``, ``sw_off``   0.272 ns                        Met
+   Power on the workload                                 49.90 mW                        Met
+   Utilization                                           55.99%                          Met
+   Pins, supply pins and outline against release 1.3     equal                           Met
    ====================================================  ==============================  ========
 
-The routed repair met its goals in its second round without any
-useful-skew buffer. The largest slew is on the statistics SRAM's clock pin,
-which hangs on a buffer of its own and which the routed rounds' clock slew
-step does not read. Utilization is over the band by 0.07 points, the spares
-and revision ties taking 0.18 points of it. The top's east-edge pins of the
-placement stream are placed in another order than release 1.3's, so the
-floorplan must take release 1.3's pin positions before the revision is a
-drop-in.
+The floorplan places every signal pin from release 1.3's pin table. The
+routed rounds buffer an SRAM clock pin above 85% of its slew limit beside
+the pin, which took the statistics SRAM's clock pin off route20's 93.2%.
+Scan chains taken clock branch by clock branch (section 12) left 1,330
+delay cells on the final top against route20's 3,445, which gave back 0.58
+points of utilization.

@@ -106,3 +106,8 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-26-release-1-4 (x1 trial),final,-0.274,,0.057,0,0,
 2026-12-26-release-1-4 (route20 lane),final,0.149,0.000,0.046,0,0,90243
 2026-12-26-release-1-4 (route20 top),final,0.117,0.000,0.073,0,0,3457617
+2026-12-26-reset-fixes (trial A top),eco,-0.075,-0.265,0.075,0,,
+2026-12-26-reset-fixes (route21 lane),final,0.125,0.000,0.031,0,0,90724
+2026-12-26-reset-fixes (route21 top),eco,-0.058,,0.076,0,,
+2026-12-26-reset-fixes (route22 lane),final,0.125,0.000,0.031,0,0,90724
+2026-12-26-reset-fixes (route22 top),final,0.206,0.000,0.096,0,0,3424912

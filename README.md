@@ -7,105 +7,107 @@ sequencer keeps each session's CmdSN window and sends commands to host DMA in
 order, and a task table, data-PDU locator and R2T generator handle write data.
 The block holds 12 SRAM macros, and lanes 2 and 3 sit on a switched supply.
 
-![Routed top level of route20 (layout revision B) without routing, grid and fill: lanes 0 and 1 and the switched lanes 2 and 3 in the west column, the six SRAM rows with their keep-outs, and the standard cells in the three streets, the arbiter column and the output column](runs/guthrie_pdu_layout.png)
+![Routed top level of route22 without routing, grid and fill: lanes 0 and 1 and the switched lanes 2 and 3 in the west column, the six SRAM rows with their keep-outs, and the standard cells in the three streets, the arbiter column and the output column](runs/guthrie_pdu_layout.png)
 
 ## Status
 
-Layout revision B (Guthrie-PDU Specification, section 15) is built at
-commit d85b912: release 1.3's function in the RTL, spare cells on both
-levels, a revision byte set in metal, and the top closed with margin. Its
-run, route20, is one uninterrupted `make -j 3 signoff` of d85b912 in a
-clean clone with an empty build folder and an empty HOME (2 h 42 min).
-The sign-off command gave SIGNOFF PASS for `pdu_lane` and `guthrie_pdu`,
-in the recorded runs and in the runs with the release bars, with the setup
-and hold goals of revision B met on both levels.
+The current layout is route22, a rebuild of layout revision B (Guthrie-PDU
+Specification, section 15) with three RTL fixes: the APB slave keeps its
+request fields through an APB reset and the core keeps its response through
+a core reset, the slave's handshake is also reset by the core reset, and the
+lane applies `restart` and its digest enables to the beats taken from the
+edge that samples them. Both levels were laid out again on release 1.3's
+pins, which the floorplan now places from a table. The sign-off command gave
+SIGNOFF PASS for `pdu_lane` and `guthrie_pdu`, in the recorded runs and in
+the runs with the release bars, with the setup and hold goals met on both
+levels. The figures below come from route22 (run record "Reset and lane
+configuration fixes, laid out (route21 and route22)").
 
-Revision B is not released as 1.4 yet. 71 of the top's east-edge pins
-(`dma_place_*`) sit in other slots than in release 1.3's LEF, so it is not
-a drop-in for release 1.3. In the same run the slew ratio and the
-utilization band missed, and the domain-off simulation failed on a fault
-of its own clamp tracing; with the tracing fixed (b1967cb) it passed on
-route20's netlist. Commits after d85b912 change only that script, the
-pending list and the documents. Release 1.3 (tag `v1.3`, commit ade6f04) stays the
-release handed over, and releases 1.0 to 1.3 stay buildable from their
-tags. The run record "Layout revision B and release 1.4 (route18 to
-route20)" gives the runs and their figures.
+Route22 began as `make -j 3 signoff` of commit 27c69dd in a clean clone with
+an empty build folder and an empty HOME. It was stopped in the top's routed
+repair and restarted in the same build folder at f6a6123, which changes only
+that stage's handling of port-only drivers, so the stages before it were
+kept. Its project checks then passed except the top's timing model fit,
+which took `rst_n`'s arcs to two clocks as a fault. The fit was mended in
+7178f87, and `make views-check` then passed on route22's databases. Commits
+after 7178f87 change only documents. No release tag was made for route22;
+release 1.3 (tag `v1.3`, commit ade6f04) stays the release handed over, and
+releases 1.0 to 1.3 stay buildable from their tags.
 
 ## Targets and results
 
-The table below gives each target against route20's result. Sign-off
+The table below gives each target against route22's result. Sign-off
 figures are with extracted parasitics and propagated clocks, at slow /
 typical / fast, and the release 1.3 column gives route17's.
 
-| Target | Limit | Release 1.3 | Route20 | Source |
+| Target | Limit | Release 1.3 | Route22 | Source |
 |---|---|---|---|---|
 | Commands per cycle, burst in CmdSN order | at least 1.0 | 1.00 | 1.00 | sign-off, bench `workload` |
 | Decision latency | at most 10 edges | 8 | 8 | sign-off, bench `latency` |
 | Bench runs passing, top | all | 15 of 15 | 15 of 15 items (11 runs) | sign-off |
 | Mutants caught, top (all, control) | 85%, 70% | 96.7%, 95% | 96.7%, 95% | sign-off |
+| Mutants caught, lane (all, control) | 85%, 70% | | 100%, 100% | lane sign-off |
 | Coverage, top (lines / branches) | 90% / 90% | 99.6% / 99.0% | 99.6% / 99.0% | sign-off |
 | Lane sign-off, both modes | SIGNOFF PASS | PASS | SIGNOFF PASS | lane sign-off |
 | Top sign-off, all modes and corners | SIGNOFF PASS | PASS | SIGNOFF PASS | sign-off |
-| Lane setup, slow | at least +0.100 ns | +0.166 ns | +0.149 / +1.150 / +1.429 ns | lane goal |
-| Lane hold, fast | at least +0.030 ns | +0.047 ns | +0.192 / +0.108 / +0.046 ns | lane goal |
-| Top setup, `func` and `sw_off` | at least +0.100 ns | +0.030 ns | +0.117 / +1.649 / +2.417 ns | top goal |
-| Top setup, `shift` | 0 ns | +1.253 ns | +0.581 / +3.653 / +5.398 ns | sign-off |
-| Top hold, every mode | at least +0.030 ns | +0.099 ns | +0.209 / +0.155 / +0.073 ns | top goal |
-| Largest load against the library limit, any corner | at most 90% | 99.6% | 85.6% (256.8 of 300 fF at slow) | `make sta` |
-| Largest slew against the library limit, any corner | at most 90% | 94.5% | 93.2% (0.354 of 0.380 ns at fast, an SRAM clock pin); missed | `make sta` |
-| Port register offset, `clk`, `func` and `sw_off`, slow | at most 0.400 ns | 0.424 ns | 0.283 ns | sign-off port-skew items, `make sta` |
-| Clock slew at register pins, typical | 150 ps | 137.4 ps | 132.4 ps | sign-off |
+| Lane setup, slow | at least +0.100 ns | +0.166 ns | +0.125 / +1.146 / +1.427 ns | lane goal |
+| Lane hold, fast | at least +0.030 ns | +0.047 ns | +0.147 / +0.080 / +0.031 ns | lane goal |
+| Top setup, `func` and `sw_off` | at least +0.100 ns | +0.030 ns | +0.206 / +1.626 / +2.357 ns | top goal |
+| Top setup, `shift` | 0 ns | +1.253 ns | +2.404 / +4.639 / +5.845 ns | sign-off |
+| Top hold, every mode | at least +0.030 ns | +0.099 ns | +0.186 / +0.141 / +0.096 ns | top goal |
+| Largest load against the library limit, any corner | at most 90% | 99.6% | 84.8% (254.3 of 300 fF at slow) | `make sta` |
+| Largest slew against the library limit, any corner | at most 90% | 94.5% | 84.7% (0.504 of 0.595 ns at slow, an SRAM address pin) | `make sta` |
+| Port register offset, `clk`, `func` and `sw_off`, slow | at most 0.400 ns | 0.424 ns | 0.272 ns | sign-off port-skew items, `make sta` |
+| Clock slew at register pins, typical | 150 ps | 137.4 ps | 121.8 ps | sign-off |
 | Top DRC / LVS / antenna nets | 0 / 13 of 13 / 0 | 0 / 13 / 0 | 0 / 13 of 13 / 0 | sign-off |
 | Die area | at most 5,556,200 um2 | 5,556,186 um2 | 5,556,186 um2 | sign-off |
-| Utilization, all levels' cells and SRAMs over the core | 55.5% to 56.5% | 56.13% | 56.57%; missed | `make sta` |
-| Static IR drop per level, VDD / VDD_SW / VSS | 1.1% top, 0.5% lane | 0.432 / 0.309 / 0.458% | top 0.501 / 0.310 / 0.452%, lane 0.050% | sign-off |
-| Static IR drop summed over both levels at 1.25 times the power | 2% | 0.634% | 0.675 / 0.435 / 0.628% | `make sta` |
-| Power on the workload, typical | at most 60.0 mW | 50.51 mW | 50.40 mW | top goal |
+| Utilization, all levels' cells and SRAMs over the core | 55.5% to 56.5% | 56.13% | 55.99% | `make sta` |
+| Static IR drop per level, VDD / VDD_SW / VSS | 1.1% top, 0.5% lane | 0.432 / 0.309 / 0.458% | top 0.490 / 0.314 / 0.469%, lane 0.068% | sign-off |
+| Static IR drop summed over both levels at 1.25 times the power | 2% | 0.634% | 0.661 / 0.440 / 0.671% | `make sta` |
+| Power on the workload, typical | at most 60.0 mW | 50.51 mW | 49.90 mW | top goal |
 | Spare groups, top / each lane | 30 / 3 | none | 30 / 3, 480 and 48 cells with their ties, 16 revision ties; pass | `make spares-check` |
-| Revision bit flipped in metal | no cell added, removed or moved | none | 0 / 0 / 0 cells, 2 nets rerouted, DRC 0, ID 0x4750_0103 | `make revision-flip` |
-| Scan shift, four-state reset, domain-off on the final netlists | pass | pass | scan 8,531 bits, reset 404 cycles, ID 0x4750_0101; domain-off 109 commands, 14 Data-Out with 6 of wrong F, 0 unknowns after the tracing fix (b1967cb) | `make sim` |
-| Hand-off views, LEF check and model check (50 ps) | both pass | both pass | both pass on both levels | `make views-check` |
-| Pins and LEF against release 1.3 | equal | | lane equal; top 71 east-edge pins moved | run record |
+| Scan shift, four-state reset, domain-off on the final netlists | pass | pass | scan 8,511 bits, reset 404 cycles, ID 0x4750_0101, domain-off 109 commands, 14 Data-Out with 6 of wrong F, 0 unknowns | `make sim` |
+| Hand-off views, LEF check and model check (50 ps) | both pass | both pass | both pass on both levels at every corner (after the fit fix, on route22's databases) | `make views-check` |
+| Pins against release 1.3 | equal | | all 663 signal pins, the supply pins and the outline equal; lane LEF equal | run record |
 
 ## Open
 
-The pending list (`signoff/pending`) holds three misses of route20, and
-the sign-off command has nothing pending:
+The pending list (`signoff/pending`) is empty, and the sign-off command has
+nothing pending. The limitations below are covered by no sign-off check or
+target:
 
-- The largest slew is 93.2% of its limit at fast, on the statistics
-  SRAM's clock pin, against 90%. The routed rounds' clock slew step looks
-  at register clock pins only.
-- Utilization is 56.57%, against the band's 56.5%. The spares and
-  revision ties take 9,587 um2 at the top, and the top holds 3,445 hold
-  delay cells against release 1.3's 2,961.
-- 71 of the top's east-edge pins (`dma_place_*`) sit in other slots than
-  in release 1.3's LEF, so revision B is not yet a drop-in. Release 1.2
-  held `dma_place_data[3]` with a tie cell, and the pin placer now fills
-  the edge in another order. The floorplan needs release 1.3's pin table.
-
-The limitations below are covered by no sign-off check or target:
-
-- Two of the five groups of read registers hung 0.30 ns early ended with
-  no lead after the tree's later corrections (their worst paths are at
-  +0.123 and +0.145 ns).
-- Scan chains, stitched by location, cross the gated branches: 1,468 of
-  the 1,966 hold cells on scan data inputs sit between registers of two
-  clock gates.
+- Route22 is not one uninterrupted `make signoff`: its routed repair was
+  restarted once at f6a6123 and its views check was run again at 7178f87,
+  each on the databases of the stages before.
+- The top's LEF obstructions were not compared with release 1.3's, since
+  release 1.3's top was not rebuilt to its LEF. Its pins, supply pins and
+  outline were compared with release 1.3's rebuilt routed database, and the
+  lane's LEF with release 1.3's rebuilt lane LEF.
+- The routed repair estimates the nets that it changes as Steiner trees.
+  Route22's first round estimated +0.276 ns and extracted at -0.597 ns,
+  because `u_sequencer.s_cmdsn[1]` drives a net that routes round an SRAM
+  row (0.445 pF for loads 490 um away). The second round met the goals.
 - The top times the lanes through the lane's own `write_timing_model`
   view, whose check arcs carry no derates. Flat timing of both netlists
   covers the lane boundary and meets setup and hold at every corner.
 - The fitted timing models serve `func` and `sw_off`. `shift` is timed from
   the netlists, SPEF and constraints.
-- Two mutants survive, and `signoff` counts both. Bit 3 of the following
-  slot's `cmdsn & mask` inverted changes only a value that the drain
-  engine writes without a trigger; `make formal` proves that such a value
-  never reaches a drain request, given the four-trigger bound of the
+- Two mutants of the top survive, and `signoff` counts both. Bit 3 of the
+  following slot's `cmdsn & mask` inverted changes only a value that the
+  drain engine writes without a trigger; `make formal` proves that such a
+  value never reaches a drain request, given the four-trigger bound of the
   ordering rules, which it assumes. The locator's access gate enable stuck
   at 1 reloads the Access registers while the Check stage does not read
   them, and changes no output; no check proves this.
-- `make sim-faults` was not run on route20's database, and the clamp
-  tracing fix was checked on route20's netlist by hand, not in a
-  `make signoff` run.
+- The bench's lane configuration sweeps see the lane's sampling edge only
+  through the outcome, and take the restart and enable fields of one
+  LANE_CONTROL write as reaching the lane on the same edge. A lane that
+  applied every field two edges late and lost both the finished PDU and
+  the next one would pass them.
+- The no-task mark's bounds in port events (Guthrie-PDU Interface, section
+  3.1) were counted from the pipeline and were not simulated.
+- `make sim-faults`, `make power-breakdown` and `make revision-flip` were
+  not run on route22.
 - Throughput is 0.61 commands per cycle when one session's consecutive
   commands reach the sequencer out of order.
 - `scan_out` is the last register of each chain and is unknown until a
