@@ -19,6 +19,7 @@ include scripts/sta.mk
 include scripts/views.mk
 include scripts/power.mk
 include scripts/spares.mk
+include scripts/antenna.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -40,7 +41,7 @@ mutants:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants formal ci-flow views-fit-selftest power-selftest spares-selftest
+ci: bench mutants formal ci-flow views-fit-selftest power-selftest spares-selftest antenna-selftest
 
 clean:
 	rm -rf build/*

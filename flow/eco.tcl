@@ -25,6 +25,10 @@ set block     [ord::get_db_block]
 source $::env(FLOW_DIR)/incremental.tcl
 source $::env(FLOW_DIR)/cut_spacing.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
+set ::macro_diodes [expr {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES)}]
+if {$::macro_diodes} {
+    source $::env(FLOW_DIR)/macro_diodes.tcl
+}
 
 # sta::max_fanout_violation_count crashes once the SPEF is read, so the
 # violators are counted from the report
@@ -89,6 +93,9 @@ proc destroy_cell_wires {block inst_names} {
 proc add_diodes {block} {
     set places [cell_places $block]
     set pins   [net_pins $block]
+    if {$::macro_diodes} {
+        macro_diodes $block
+    }
     repair_antennas -iterations 1 -ratio_margin 10
     set count [legalize_changed $block $places]
     if {$count > 0} {

@@ -34,7 +34,7 @@ LANE_ROUTED_GOALS = flow lane-final lane-signoff signoff top-cts top-global-rout
                     top-detail-route top-eco top-final top-picture \
                     signoff-lane-run signoff-top-run signoff-lane-release \
                     signoff-top-release signoff-checks views views-check spares-check \
-                    revision-flip
+                    revision-flip antenna-check signoff-antenna
 LANE_VIEW_STAGE  ?= $(if $(or $(filter $(LANE_ROUTED_GOALS),$(MAKECMDGOALS)),$(wildcard $(LANE_DIR)/final.odb)),final,detail_place)
 
 TOP_RTL     = $(wildcard rtl/*.v)
@@ -85,7 +85,7 @@ $(eval $(call stage,LANE_RUN,$(LANE_DIR),global_place,flow/place.tcl,$(LANE_DIR)
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_place,flow/detail.tcl,$(LANE_DIR)/global_place.odb $(LANE_INPUTS)))
 
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),cts,flow/cts.tcl,$(LANE_DIR)/detail_place.odb flow/macro_clocks.tcl $(LANE_INPUTS)))
-$(eval $(call stage,LANE_RUN,$(LANE_DIR),global_route,flow/global_route.tcl,$(LANE_DIR)/cts.odb $(LANE_INPUTS)))
+$(eval $(call stage,LANE_RUN,$(LANE_DIR),global_route,flow/global_route.tcl,$(LANE_DIR)/cts.odb flow/incremental.tcl $(LANE_INPUTS)))
 $(eval $(call stage,LANE_RUN,$(LANE_DIR),detail_route,flow/detail_route.tcl,$(LANE_DIR)/global_route.odb flow/incremental.tcl $(LANE_INPUTS)))
 
 # Final database, DEF, netlist and parasitics, then the GDS streamed from
@@ -129,11 +129,11 @@ $(eval $(call stage,TOP_RUN,$(TOP_DIR),cts,flow/cts.tcl,$(TOP_DIR)/detail_place.
 # Repair at global route on the global routes' parasitics, with locked
 # legalization (flow/global_route.tcl says why)
 TOP_GRT_RUN = $(TOP_RUN) GRT_REPAIR_ESTIMATE=routes
-$(eval $(call stage,TOP_GRT_RUN,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb flow/incremental.tcl flow/wire_rc.tcl $(TOP_INPUTS)))
+$(eval $(call stage,TOP_GRT_RUN,$(TOP_DIR),global_route,flow/global_route.tcl,$(TOP_DIR)/cts.odb flow/incremental.tcl flow/macro_diodes.tcl flow/wire_rc.tcl $(TOP_INPUTS)))
 $(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),detail_route,flow/detail_route.tcl,$(TOP_DIR)/global_route.odb flow/incremental.tcl $(TOP_INPUTS)))
 
 # Repair on the extracted routed top, rerouted incrementally
-$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),eco,flow/eco.tcl,$(TOP_DIR)/detail_route.odb flow/incremental.tcl flow/cut_spacing.tcl flow/macro_clocks.tcl $(TOP_INPUTS)))
+$(eval $(call stage,TOP_ROUTE_RUN,$(TOP_DIR),eco,flow/eco.tcl,$(TOP_DIR)/detail_route.odb flow/incremental.tcl flow/macro_diodes.tcl flow/cut_spacing.tcl flow/macro_clocks.tcl $(TOP_INPUTS)))
 
 TOP_FINAL = $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
             $(TOP_DIR)/parasitics/slow.spef $(TOP_DIR)/parasitics/fast.spef \
@@ -267,7 +267,7 @@ TOP_SIGNOFF_DIR ?= build/signoff/guthrie_pdu
 SIGNOFF_RECORD  ?= --record
 SIGNOFF_CORES   ?= 8
 
-.PHONY: signoff-lane-run signoff-top-run signoff-lane-release signoff-top-release signoff-checks
+.PHONY: signoff-lane-run signoff-top-run signoff-lane-release signoff-top-release signoff-checks signoff-antenna
 
 signoff-lane-run: lane-final $(LANE_VIEWS)
 	@mkdir -p build/signoff
@@ -297,9 +297,15 @@ signoff-checks: signoff-top-run
 	    STA_LANE_DATABASE=$(LANE_DIR)/final.odb STA_TOP_DATABASE=$(TOP_DIR)/final.odb || status=1; \
 	echo $$status > build/signoff/checks.status
 
-signoff: signoff-lane-release signoff-top-release signoff-checks
+# The GDS antenna check reads only the layouts, so it runs beside the
+# sign-off runs
+signoff-antenna: lane-final top-final
+	@mkdir -p build/signoff
+	$(MAKE) -j 1 --no-print-directory antenna-check; echo $$? > build/signoff/antenna.status
+
+signoff: signoff-lane-release signoff-top-release signoff-checks signoff-antenna
 	@status=0; \
-	for run in pdu_lane guthrie_pdu release_pdu_lane release_guthrie_pdu checks; do \
+	for run in pdu_lane guthrie_pdu release_pdu_lane release_guthrie_pdu checks antenna; do \
 	    [ "$$(cat build/signoff/$$run.status)" = 0 ] || { echo "signoff: $$run did not pass"; status=1; }; \
 	done; \
 	exit $$status

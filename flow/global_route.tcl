@@ -14,6 +14,20 @@ source $::env(FLOW_DIR)/tracks.tcl
 set level_dir $::env(LEVEL_DIR)
 
 # ----------------------------------------------------------------------------
+# Diodes at the macros' edges
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/incremental.tcl
+set macro_diodes [expr {[info exists ::env(MACRO_DIODES)] && $::env(MACRO_DIODES)}]
+if {$macro_diodes} {
+    source $::env(FLOW_DIR)/macro_diodes.tcl
+    set places [cell_places [ord::get_db_block]]
+    macro_diodes [ord::get_db_block]
+    legalize_changed [ord::get_db_block] $places
+    global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -50,7 +64,6 @@ set on_routes [expr {[info exists ::env(GRT_REPAIR_ESTIMATE)] && $::env(GRT_REPA
 set repair_options {}
 global_route -start_incremental
 if {$on_routes} {
-    source $::env(FLOW_DIR)/incremental.tcl
     set places [cell_places [ord::get_db_block]]
     est::set_parasitics_src placement
     lappend repair_options -skip_buffer_removal
@@ -71,6 +84,9 @@ if {[info exists ::env(SETUP_REPAIR_TEST_MODE)]} {
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp {*}$repair_options
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$macro_diodes} {
+    macro_diodes [ord::get_db_block]
+}
 if {$on_routes} {
     legalize_changed [ord::get_db_block] $places
 } else {

@@ -125,6 +125,11 @@ export SETUP_REPAIR_TEST_MODE = 0
 # repair, which then runs once more (flow/cts.tcl)
 export CTS_REMOVE_CHAINS = 1
 
+# Diodes beside every macro input that no tie drives and every gate that a
+# lane drives (flow/macro_diodes.tcl), at global route and in each routed
+# repair round
+export MACRO_DIODES = 1
+
 # Rounds of the routed repair (flow/eco.tcl). Release 1.3 took three to
 # reach 0.03 ns of setup, and revision B aims at 0.13 ns.
 export ECO_ROUNDS = 5
