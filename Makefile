@@ -20,6 +20,7 @@ include scripts/views.mk
 include scripts/power.mk
 include scripts/spares.mk
 include scripts/antenna.mk
+include scripts/mutant_cases.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -41,7 +42,7 @@ mutants:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench mutants formal ci-flow views-fit-selftest power-selftest spares-selftest antenna-selftest
+ci: bench mutants mutant-cases formal ci-flow views-fit-selftest power-selftest spares-selftest antenna-selftest
 
 clean:
 	rm -rf build/*

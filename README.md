@@ -127,6 +127,7 @@ The main targets are these:
 |---|---|
 | `make bench` | Lock, design and bench checks of both levels |
 | `make mutants` | Mutant and coverage checks of both levels |
+| `make mutant-cases` | Lock, design and bench checks of the top on a copy with each fault of `tests/cases/mutants/`, which must give SIGNOFF FAIL in the run that its list names |
 | `make model` | Murphi model checks, outside CI |
 | `make formal` | SymbiYosys proof on the drain engine and its fault, in CI |
 | `make flow` | Both levels to GDS |
