@@ -558,7 +558,7 @@ faults were found. No requirement was eased.
        Every flop but a spare is a scan flop on a chain.
      - ``check_floorplan`` and the placed checks in CI, ``make sim`` scan
        lengths, the power breakdown on the release run
-     - passed (route22); the power breakdown was not run
+     - passed (route23); the power breakdown was not run
    * - DR-33
      - Synthesis removes an unloaded tie cell, and the floorplan's tie
        repair replaces each used tie with a new cell and deletes an
@@ -571,7 +571,7 @@ faults were found. No requirement was eased.
        loads, and a flip run moves one connection on a copy of the final
        database.
      - ``make spares-check``, ``make revision-flip``
-     - spare check passed (route22), flip run on route20
+     - spare check passed (route23), flip run on route20
    * - DR-34
      - Closing the worst setup path (session SRAM read data into stage D)
        with a register between A and D, or on the wire from D to the
@@ -582,7 +582,7 @@ faults were found. No requirement was eased.
      - Inside the loop only restructuring, duplication or skew. Release
        1.4 adds no register for timing.
      - Bench ``workload`` (commands per cycle), ``make model``
-     - bench passed (route22); ``make model`` passed at f6a6123
+     - bench passed (route23); ``make model`` passed at f6a6123
    * - DR-35
      - With CAUSE bit 3 driven, the base configuration's constant-output
        allowance for ``dma_place_data[3]`` matches nothing, and
@@ -590,7 +590,7 @@ faults were found. No requirement was eased.
      - Minor
      - The allowance is dropped and LENGTH bits 23 to 20 keep theirs.
      - ``structure``
-     - passed (route22)
+     - passed (route23)
    * - DR-36
      - Release 1.3's patch needed three hold delay cells and three diodes,
        and a delay cell gives about 0.25 ns at fast, several plain gates'
@@ -598,7 +598,7 @@ faults were found. No requirement was eased.
      - Minor
      - Two ``sg13g2_dlygate4sd3_1`` and an antenna diode in every group.
      - ``make spares-check`` (group contents)
-     - passed (route22)
+     - passed (route23)
    * - DR-37
      - ``port_skew_ns`` is the worst over every mode, corner and clock, so
        it counts ``shift``, whose chain ends are not aimed at the mean;
@@ -610,7 +610,7 @@ faults were found. No requirement was eased.
        the command's port-skew items for ``clk`` in ``func`` and
        ``sw_off``, and the ratios and utilization come from ``make sta``.
      - Sign-off goals, ``make sta`` in the release run
-     - met (route22); route20 missed slew and utilization
+     - met (route23); route20 missed slew and utilization
    * - DR-38
      - A revision byte in the lane could not be seen: the lane has no
        register or port for it, its pins are frozen, and it would be
@@ -619,4 +619,4 @@ faults were found. No requirement was eased.
      - The byte is at the top only. A lane fix is in the same masks and
        raises the top's byte.
      - ``make spares-check`` (revision ties at the top only)
-     - passed (route22)
+     - passed (route23)

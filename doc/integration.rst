@@ -16,16 +16,19 @@ and the architecture in Guthrie-PDU Specification.
 Release 1.3 (commit ade6f04, tag ``v1.3``) is the block handed over.
 Layout revision B is an all-layer revision of the same block for the same
 socket (Guthrie-PDU Specification, section 15). Its current layout,
-route22, carries three RTL fixes of the reset behaviour of the APB slave
+route23, carries three RTL fixes of the reset behaviour of the APB slave
 and of the lane's configuration inputs (Guthrie-PDU Specification, section
-8, and Interface, section 6), and signed off both levels (run record "Reset
-and lane configuration fixes, laid out (route21 and route22)"). No release
-tag has been made for it. What chip integration will see of revision B is
+8, and Interface, section 6) and antenna diodes at the macros' edges
+(Specification, section 9), and signed off both levels (run record
+"Antenna diodes at the macros' edges (route23)"). Flat timing of both
+levels misses hold at the fast corner by up to 0.009 ns on three lane
+input registers (section 14). No release tag has been made for it. What chip integration will see of revision B is
 the following.
 
 * The outline, the supply taps, the power intent, the clocks and the pins
-  are those of release 1.3. Route22's pins, supply pins and outline equal
-  release 1.3's rebuilt top, and its lane LEF equals release 1.3's.
+  are those of release 1.3. Route23's pins equal release 1.3's pin table.
+  Route22's pins, supply pins and outline equal release 1.3's rebuilt top,
+  and route23's lane LEF equals route22's, which equals release 1.3's.
 * The GDS, the netlists, the SPEF and the timing models are new, from a
   fresh layout of both levels.
 * Both levels carry spare cells, and the ID register's functional
@@ -37,30 +40,31 @@ the following.
   clock arrives at the session SRAM's read registers ahead of the
   registers round them, which the timing models include.
 
-The block summary and the layout picture give route22's figures. The
+The block summary and the layout picture give route23's figures. The
 supply power, the port register arrivals and the IR tables of section 12
-are route15's (release 1.2), marked as such; route22's IR drop is in
+are route15's (release 1.2), marked as such; route23's IR drop is in
 section 14. Tables marked route9 (release 1.0) were not
 measured again: the pins and taps come from the floorplan scripts and the
-release 1.3 pin table, and route22's simulations passed on its own chains
+release 1.3 pin table, and route23's simulations passed on its own chains
 and commands. The main figures are the following.
 
-.. table:: Block summary, route22
+.. table:: Block summary, route23
 
    ========================  ==========================================================
    Item                      Value
    ========================  ==========================================================
    Die                       2,870.88 x 1,935.36 um
    Core                      2,810.40 x 1,874.88 um, 30.24 um inside the die
-   Utilization               55.99% (cells of both levels and SRAMs over the core)
+   Utilization               56.12% (cells of both levels and SRAMs over the core)
    Supplies                  ``VDD`` and ``VDD_SW`` at 1.2 V, ``VSS`` common
    Switched domain           Lanes 2 and 3 (``u_lane2``, ``u_lane3``) on ``VDD_SW``
    Signal layers             Metal1 to Metal5
    Grid layers               Metal1 rails, Metal5, TopMetal1 and TopMetal2
    Clocks                    ``clk`` 125 MHz, ``pclk`` 50 MHz, asynchronous
    Modes                     ``func``, ``sw_off``, ``shift``
-   Power on the workload     49.90 mW at the typical corner
-   DRC, LVS, antenna         0 errors, 13 of 13 items pass, 0 nets
+   Power on the workload     49.88 mW at the typical corner
+   DRC, LVS, antenna         0 errors, 13 of 13 items pass, 0 nets; no gate over the
+                             antenna rule in the GDS with the macros' cells
    ========================  ==========================================================
 
 2 Outline and pins
@@ -90,7 +94,7 @@ the output column east of them, as the picture below shows.
 
 .. figure:: ../runs/guthrie_pdu_layout.png
 
-   Routed top level of route22 without routing, grid and fill: lanes 0 and 1
+   Routed top level of route23 without routing, grid and fill: lanes 0 and 1
    (light) and 2 and 3 (the switched region, darker) in the west column, the
    SRAM rows with their keep-outs, and the standard cells in the streets and
    columns
@@ -453,7 +457,7 @@ and ``pm_clamp_enable`` low, since their outputs pass the clamps. A
 ``scan_out`` bit is defined only once a pattern has been shifted in, and
 must not be read outside scan. Spare flops are on no chain. The scan
 shift simulation of the final netlist (``make sim-scan``) passed on
-route22 through all 31 chains, with 8,511 bits compared and none wrong
+route23 through all 31 chains, with 8,511 bits compared and none wrong
 (route20: 8,531).
 
 10 Views
@@ -637,15 +641,25 @@ performed it. The block relies on the host and firmware for the rules below.
 14 Limitations and open items
 =============================
 
-Route22 (layout revision B with the reset and lane configuration fixes)
-gives SIGNOFF PASS on the lane and the top (static IR drop 0.490% on
-``VDD``, 0.314% on ``VDD_SW`` and 0.469% on ``VSS`` at the top, summed
-with the lane's at 1.25 times the power 0.661%, 0.440% and 0.671%), in the
-runs recorded with ``--record`` and in the runs with the release bars: the
-top in ``func``, ``sw_off`` and ``shift`` at every corner (setup +0.206 ns
-and hold +0.096 ns at worst), DRC 0, LVS 13 of 13 items, antenna 0, and
-the lane in both of its modes. Every target of the revision is met. No
-release tag has been made, so release 1.3 stays the block handed over.
+Route23 (layout revision B with the reset and lane configuration fixes
+and the macros' antenna diodes) gives SIGNOFF PASS on the lane and the top
+(static IR drop 0.488% on ``VDD``, 0.314% on ``VDD_SW`` and 0.467% on
+``VSS`` at the top, summed with the lane's at 1.25 times the power 0.659%,
+0.440% and 0.668%), in the runs recorded with ``--record`` and in the runs
+with the release bars: the top in ``func``, ``sw_off`` and ``shift`` at
+every corner (setup +0.248 ns and hold +0.106 ns at worst), DRC 0, LVS 13
+of 13 items, antenna 0, and the lane in both of its modes. The GDS antenna
+check, which reads the macros' own cells, finds no gate over the rule on
+either level. Every target of the revision is met. No release tag has been
+made, so release 1.3 stays the block handed over.
+
+Flat timing of both final netlists misses hold at the fast corner in every
+mode by 0.009, 0.006 and 0.004 ns on ``u_lane0``'s input registers for
+``tcp_rx0_session[7]``, ``tcp_rx0_session[5]`` and ``tcp_rx0_data[5]``.
+The sign-off figures time the lane through its model, whose hold check
+arcs carry no derates, and do not show it. Until it is repaired, the chip
+must hold these three inputs 0.009 ns longer than the constraints'
+minimum input delay.
 The items below are limitations that no check covers.
 
 * Route9 (release 1.0) missed hold at the fast corner by 0.008 ns on one
@@ -657,20 +671,17 @@ The items below are limitations that no check covers.
 * The top's flow and sign-off time the lanes through the lane's own
   ``write_timing_model`` view, whose check arcs carry no derates and whose
   outputs have one clock-to-output arc. Flat timing of both netlists
-  (``make sta``) covers the lane boundary and meets setup and hold at every
-  corner.
+  (``make sta``) covers the lane boundary, meets setup at every corner
+  and misses hold as given above.
 * The fitted models serve ``func`` and ``sw_off``. Their clock-to-output
   arcs are off in ``shift``, which is timed from the netlists, SPEF and
   constraints. The fit takes the input's and the clock's transition as
   independent and keeps the written load tables' slope; the check bounds
   both at its two drive and load conditions (within 0.033 ns on route11).
 * The clock arrival at the top's registers spreads over 0.87 ns at the
-  slow corner on route22 (2.040 to 2.912 ns). The session SRAM's read
+  slow corner on route23. The session SRAM's read
   registers are hung 0.30 ns ahead of the registers round them; these
   arrivals are inside the block and in its timing model.
-* Route22 is not one uninterrupted ``make signoff``: its routed repair was
-  restarted once, and its views check run again after a fix of the model
-  fit, each on the databases of the stages before.
 * When one session's consecutive commands reach the sequencer out of order,
   the block takes 0.61 commands per cycle instead of 1.0 (first bench, commit
   11c1efa).

@@ -923,6 +923,15 @@ sandwiches whose pins face a shared logic street. No signal crosses an SRAM
 row, since Metal1 to Metal4 are blocked there. North-south traffic uses the
 arbiter and output columns.
 
+The SRAM views and the lane's abstract carry no antenna figures, so the
+router's antenna check sees neither a macro's input gates nor the metal
+inside it. Every macro input that no tie cell drives gets an antenna diode
+(``sg13g2_antennanp``) beside its pin, just outside the halo, and every gate
+that a lane drives gets one beside the gate, because the lane's driver joins
+the net only on the lane's pin layer. The diodes are placed before global
+routing and again for the gates that each repair adds. The GDS antenna check
+of section 13 judges the result.
+
 The columns are listed below, with x from the west edge of the core.
 
 .. table:: Columns
@@ -1407,7 +1416,16 @@ below.
    Skew and insertion delay        Port registers and lane clock pins
    ``check_floorplan``             Utilization, keep-outs, pin sides, macro orientation,
                                    chains and routing layers of the placed design, in CI
+   GDS antenna check               Both levels' GDS with the macros' cells and metal, by a
+                                   copy of the kit's antenna deck in which a diffusion
+                                   protects a gate only from the layer that joins them
    ==============================  ===========================================================
+
+The GDS antenna check stands in for the sign-off command's antenna check on
+nets that cross a macro's edge, which that check reads from the LEF views
+alone. A ratio of at most 220 against the rule of 200 may stand in this copy
+of the deck, and every gate over 200 is listed. A top-level run takes
+about 18 minutes on four threads.
 
 14 Release 1.3 ECO
 ==================
@@ -1743,29 +1761,33 @@ was changed.
 15.6 Results
 ------------
 
-Route22, the revision with the reset and lane configuration fixes of
-section 8 and of Guthrie-PDU Interface, section 6, gave the figures below
-against the targets of section 15.5 (run record "Reset and lane
-configuration fixes, laid out (route21 and route22)").
+Route23, the revision with the reset and lane configuration fixes of
+section 8 and of Guthrie-PDU Interface, section 6, and with the antenna
+diodes of section 9, gave the figures below against the targets of section
+15.5 (run record "Antenna diodes at the macros' edges (route23)").
 
-.. table:: Margins reached by route22
+.. table:: Margins reached by route23
 
    ====================================================  ==============================  ========
-   Figure                                                Route22                         Target
+   Figure                                                Route23                         Target
    ====================================================  ==============================  ========
-   Setup, ``func`` and ``sw_off``, slow, top / lane      +0.206 / +0.125 ns              Met
-   Hold, every mode, fast, top / lane                    +0.096 / +0.031 ns              Met
-   Load against the library limit                        84.8%                           Met
-   Slew against the library limit                        84.7% (SRAM address pin, slow)  Met
-   Port register offset, ``clk``, ``func``, ``sw_off``   0.272 ns                        Met
-   Power on the workload                                 49.90 mW                        Met
-   Utilization                                           55.99%                          Met
-   Pins, supply pins and outline against release 1.3     equal                           Met
+   Setup, ``func`` and ``sw_off``, slow, top / lane      +0.248 / +0.125 ns              Met
+   Hold, every mode, fast, top / lane                    +0.106 / +0.031 ns              Met
+   Load against the library limit                        84.2%                           Met
+   Slew against the library limit                        82.8% (SRAM data pin, slow)     Met
+   Port register offset, ``clk``, ``func``, ``sw_off``   0.309 ns                        Met
+   Power on the workload                                 49.88 mW                        Met
+   Utilization                                           56.12%                          Met
+   Pins against release 1.3's pin table                  equal                           Met
    ====================================================  ==============================  ========
+
+Flat timing of both final netlists (section 13) misses hold at the fast
+corner by up to 0.009 ns on three registers of lane 0's input stage, which
+the sign-off figures above, timed through the lane's model, do not show.
 
 The floorplan places every signal pin from release 1.3's pin table. The
 routed rounds buffer an SRAM clock pin above 85% of its slew limit beside
 the pin, which took the statistics SRAM's clock pin off route20's 93.2%.
-Scan chains taken clock branch by clock branch (section 12) left 1,330
-delay cells on the final top against route20's 3,445, which gave back 0.58
-points of utilization.
+Scan chains taken clock branch by clock branch (section 12) left 1,246
+delay cells outside the spare groups on route23's final top against
+route20's 3,445.

@@ -111,3 +111,6 @@ run,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
 2026-12-26-reset-fixes (route21 top),eco,-0.058,,0.076,0,,
 2026-12-26-reset-fixes (route22 lane),final,0.125,0.000,0.031,0,0,90724
 2026-12-26-reset-fixes (route22 top),final,0.206,0.000,0.096,0,0,3424912
+2026-12-27-macro-antennas (route22 rebuild top),final,0.206,0.000,0.096,0,0,3424912
+2026-12-27-macro-antennas (route23 lane),final,0.125,0.000,0.031,0,0,90724
+2026-12-27-macro-antennas (route23 top),final,0.248,0.000,0.106,0,0,3432182

@@ -1,19 +1,19 @@
 name,figure,value
 guthrie_pdu,bench_commands_per_cycle,1
 guthrie_pdu,bench_decision_cycles,8
-guthrie_pdu,cell_area_um2,1.1067e+06
+guthrie_pdu,cell_area_um2,1.11396e+06
 guthrie_pdu,core_area_um2,5.26916e+06
 guthrie_pdu,die_area_um2,5.55619e+06
-guthrie_pdu,excepted_endpoints,1636
+guthrie_pdu,excepted_endpoints,1640
 guthrie_pdu,exceptions,13
-guthrie_pdu,hold_slack_ns,0.095533
+guthrie_pdu,hold_slack_ns,0.105965
 guthrie_pdu,max_delays_ns,8
 guthrie_pdu,period_ns,8
-guthrie_pdu,power_mw,49.9012
-guthrie_pdu,setup_slack_ns,0.206147
+guthrie_pdu,power_mw,49.8764
+guthrie_pdu,setup_slack_ns,0.247916
 guthrie_pdu,synth_cells,48681
-guthrie_pdu,timed_endpoints,59077
-guthrie_pdu,wire_length_um,5.92023e+06
+guthrie_pdu,timed_endpoints,59079
+guthrie_pdu,wire_length_um,5.92791e+06
 guthrie_pdu_eco,bench_commands_per_cycle,1
 guthrie_pdu_eco,bench_decision_cycles,8
 guthrie_pdu_eco,cell_area_um2,1.12008e+06
